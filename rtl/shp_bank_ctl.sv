@@ -386,4 +386,37 @@ module shp_bank_ctl #(
   assign trace_word      = trace_word_q;
   assign trace_decisions = trace_read_decisions[WORD_BITS-1:0];
 
+  // --------------------------------------------------------------------------
+  // Simulation checks
+  // --------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  // A lane's search units take an edge only while its gate is enabled or the
+  // core is in reset. The branch costs of one edge come from the table as it
+  // stood at the edge before, so a table loaded at edge n feeds the ACS from
+  // edge n + 2 on.
+  logic [LANES-1:0] table_loaded_q;
+  logic [LANES-1:0] costs_loaded_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_loaded_q <= '0;
+      costs_loaded_q <= '0;
+    end else begin
+      table_loaded_q <= table_loaded_q | (search_clock_enable & table_load);
+      costs_loaded_q <= (costs_loaded_q & ~search_clock_enable) | (table_loaded_q & search_clock_enable);
+    end
+  end
+
+  // cost table loaded ahead of every ACS step
+  for (genvar l = 0; l < LANES; l++) begin : g_table_check
+    always_ff @(posedge clk) begin
+      if (rst_n && search_clock_enable[l] && acs_active_q && acs_lane_enable_q[l]) begin
+        assert (costs_loaded_q[l])
+          else $error("lane %0d: ACS step on branch costs from a cost table not loaded since reset", l);
+      end
+    end
+  end
+`endif
+
 endmodule

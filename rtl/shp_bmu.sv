@@ -69,18 +69,22 @@ module shp_bmu (
   // Branch costs
   // --------------------------------------------------------------------------
 
+  // Cells 0 and 2 are summed beside the four pairs of cells 1 and 3, so each
+  // branch cost is two additions deep after the lookups.
   logic [COST_WIDTH-1:0] fixed_cost;
-  logic [1:0][COST_WIDTH-1:0] partial_cost;
+  logic [1:0][1:0][COST_WIDTH-1:0] coded_cost;
   logic [3:0][COST_WIDTH-1:0] branch_cost_next;
 
   assign fixed_cost = COST_WIDTH'(cost_0) + COST_WIDTH'(cost_2);
 
-  for (genvar y1 = 0; y1 < 2; y1++) begin : code_bit_1
-    assign partial_cost[y1] = fixed_cost + COST_WIDTH'(cost_1[y1]);
+  for (genvar y3 = 0; y3 < 2; y3++) begin : code_bit_3
+    for (genvar y1 = 0; y1 < 2; y1++) begin : code_bit_1
+      assign coded_cost[y3][y1] = COST_WIDTH'(cost_1[y1]) + COST_WIDTH'(cost_3[y3]);
+    end
   end
 
   for (genvar index = 0; index < 4; index++) begin : code_pair
-    assign branch_cost_next[index] = partial_cost[index % 2] + COST_WIDTH'(cost_3[index / 2]);
+    assign branch_cost_next[index] = fixed_cost + coded_cost[index / 2][index % 2];
   end
 
   // --------------------------------------------------------------------------

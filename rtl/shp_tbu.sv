@@ -52,4 +52,38 @@ module shp_tbu (
   assign code_mask   = {1'b0, code_bit_2_q & lane_enable, 7'b0, code_bit_1_q & lane_enable, 6'b0};
   assign shaped_word = word_in ^ code_mask;
 
+  // --------------------------------------------------------------------------
+  // Simulation checks
+  // --------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  // The traceback clock of a lane runs only for its traced steps, so the
+  // edges since the start pulse count the step.
+  logic [7:0] step;
+  logic [7:0] step_q;
+  logic       tracing_q;
+
+  assign step = first ? 8'd0 : step_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_q    <= '0;
+      tracing_q <= 1'b0;
+    end else begin
+      step_q    <= step + 8'd1;
+      tracing_q <= (first | tracing_q) & (step != 8'd255);
+    end
+  end
+
+  // traced path at step 255
+  always_ff @(posedge clk) begin
+    if (rst_n && (first || tracing_q) && step == 8'd255) begin
+      assert (state == 4'd0 || state == 4'd8)
+        else $error("traced path in state %0d at step 255", state);
+      assert (state_next == 4'd0)
+        else $error("traced path ends in state %0d", state_next);
+    end
+  end
+`endif
+
 endmodule

@@ -108,3 +108,19 @@ scheme = "qualified"
 from   = ["u_cfg_cdc.status_holding_q"]
 to     = ["u_ahb_regs.hrdata_q", "u_ahb_regs.status_q"]
 reason = "the core holding register is stable while the request is up; the fabric captures it on the synchronized request"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+[[fault]]
+patch = "tests/faults/skip_first_table_load.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/start_metric_zero.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/start_decision_one.patch"
+fails = "bench"

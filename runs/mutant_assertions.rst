@@ -1,0 +1,180 @@
+==============================================
+Assertions behind the two surviving mutants
+==============================================
+
+1. Survivors
+============
+
+Mutation testing of the RTL leaves two survivors, the same two with and
+without the assertions described below. The following table lists them as the
+mutants check reports them.
+
+======  =====================  =================================================================
+Number  Place                  Change
+======  =====================  =================================================================
+9       ``rtl/shp_bmu.sv:31``  bit 5 of the reset value of ``g_lane[4].u_bmu.cost_table_q`` inverted
+24      ``rtl/shp_acs.sv:95``  ``g_lane[2].u_acs.state_unit[4].start_decision`` stuck at 0
+======  =====================  =================================================================
+
+Neither mutant can change an output. A search loads the local cost table of
+each enabled lane at its start, two edges of the lane's search clock before the
+ACS takes the first branch cost of the group. The reset value of the table is
+therefore not used by any path metric. The start decision of state 4 is stored
+for step 255 and is read only by a traceback that is in state 4 at step 255.
+The next state after state 4 is 8 or 9, while a traced path ends in state 0 and
+so passes state 0 or 8 at step 255. The mutant also raises the start metric of
+state 4, but only on paths that already carry the start penalty of 256, and a
+traced path that ends in state 0 contains none of them.
+
+Both arguments rest on properties that the ports do not show. Each is now
+checked by an assertion in all bench runs, and a later change that breaks a
+premise will fail the bench rather than leave a real fault among the
+survivors.
+
+2. Assertions
+=============
+
+The assertions sit in the RTL because the sign-off design check forbids a
+testbench that reaches inside the design. A version of the testbench with the
+same two checkers bound into ``shp_bank_ctl`` and ``shp_tbu`` failed that check:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 5 s
+           fail bench/inside: 2 places where the bench reaches inside the design: tb/shp_tb.sv:1869 bind shp_bank_ctl, tb/shp_tb.sv:1880 bind shp_tbu
+
+Each file now ends in a section of simulation checks inside
+```ifndef SYNTHESIS``. Synthesis reads the RTL with ``-D SYNTHESIS`` and
+``--ignore-assertions``, so neither the assertions nor their bookkeeping
+registers reach the netlist. A failed assertion reports through ``$error``,
+after which Verilator stops the run. The run then ends without ``BENCH PASS``
+and fails. The following table gives what each assertion checks.
+
+=====  =======================  ================================================================
+Check  File                     Property
+=====  =======================  ================================================================
+A      ``rtl/shp_bank_ctl.sv``  At every edge of a lane's search clock on which the ACS takes a
+                                step of an enabled lane, the lane's cost table has been loaded
+                                since the last core reset, at least two lane edges earlier.
+B      ``rtl/shp_tbu.sv``       At step 255 of every traceback the state is 0 or 8 and the next
+                                state is 0.
+=====  =======================  ================================================================
+
+Check A follows each lane's gated search clock from the core clock, because
+``shp_bank_ctl`` sees both the table-load pulse and the ACS step but runs on the
+ungated clock. A lane takes an edge when its ``search_clock_enable`` bit is set
+at a core edge, and on each edge during a core reset. Check B counts the edges
+of the lane's traceback clock from the start pulse (``first``). That clock runs
+only for traced steps, which makes the count the step number.
+
+3. Results
+==========
+
+Both runs below used the same working tree, once with ``shp_bank_ctl.sv`` and
+``shp_tbu.sv`` as they were before the checks were added (a scratch copy) and
+once with the checks. The following table compares them. The sign-off figures
+come from ``signoff run signoff/shp.toml --only bench,coverage,mutants -j 4``,
+and the cell figures from ``make synth`` with each version of the RTL and the
+same flow scripts. Those scripts were an intermediate version with an ABC
+delay target of 700 ps for the whole design (attempt r3b in ``r3_closure.rst``),
+so the cell count is not that of a signed-off netlist.
+
+=========================  ======================  ======================
+Figure                     Without checks          With checks
+=========================  ======================  ======================
+bench                      16 of 16 items          16 of 16 items
+line coverage              394 of 394 (100 %)      411 of 411 (100 %)
+branch coverage            186 of 188 (98.94 %)    194 of 196 (98.98 %)
+mutants, all               28 of 30 (93.3 %)       28 of 30 (93.3 %)
+mutants, control logic     20 of 20 (100 %)        20 of 20 (100 %)
+synthesized cells          53,365                  53,365
+cell area (Yosys)          14,519.11 um2           14,519.11 um2
+=========================  ======================  ======================
+
+The mutant draw and the verdicts are identical in the two runs, and no mutant
+was drawn in the new code. The two branches still uncovered are the same as
+before (``rtl/shp_cfg.sv:46`` else, ``rtl/shp_reset_sync.sv:23`` then). The two
+synthesized netlists are identical byte for byte. The rtl check, run on the
+routed netlist of run r2 (``11_eco``) against the RTL with the checks, passed
+with 6 of 6 items.
+
+The line-coverage data of the run with the checks gives how often each check
+acted over the twelve bench runs. It is taken as the number of entries to each
+checking block less the entries to its else arm, read with
+``verilator_coverage``.
+
+=====  ====================================  ===========
+Check  Counted event                         Count
+=====  ====================================  ===========
+A      lane ACS steps checked                498,759
+B      traced paths checked at step 255      1,865
+=====  ====================================  ===========
+
+4. Planted faults
+=================
+
+Three faults are listed in ``signoff/shp.toml``, each a patch under
+``tests/faults/`` that the bench must fail on. The following table gives the
+fault and the check that reports it first.
+
+==========================  =============================================  ======================
+Patch                       Change                                         First report
+==========================  =============================================  ======================
+``skip_first_table_load``   first cost-table load after a reset skipped    check A
+``start_metric_zero``       start metric 0 in every ACS state              output comparison
+``start_decision_one``      step-255 decision of states 0 and 8 set to 1   check B
+==========================  =============================================  ======================
+
+All twelve bench runs failed on each patched copy. The failing
+lines of ``test=workload`` are these, one for each patch in the order of the
+table:
+
+.. code-block:: text
+
+   [368000] %Error: shp_bank_ctl.sv:426: Assertion failed in shp_tb.dut.u_bank_ctl.g_table_check[0]: lane 0: ACS step on branch costs from a cost table not loaded since reset
+
+   BENCH FAIL shp_data of beat 221 of group 0 is 6e61c9fd04866d3b3730473551e3e14a, expected 6e6189bd04866d3b3730473551e3e14a (core cycle 847, 848.0 ns)
+
+   [881000] %Error: shp_tbu.sv:84: Assertion failed in shp_tb.dut.g_lane[0].u_tbu: traced path ends in state 1
+
+With a start metric of 0 the first wrong beat (beat 221 of group 0, cycle 847)
+leaves the block before the traceback reaches step 255, where check B would
+act, so the output comparison reports first. That patch is kept as a fault,
+and ``start_decision_one`` was added as the fault that check B reports first.
+
+The faults check passed with all three:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 6 s
+   PASS  bench        16 of 16 items passed, 22 s
+   PASS  faults       3 of 3 items passed, 91 s
+
+5. Commands
+===========
+
+Each command was run from the root of the working tree, with ``--out`` set to a
+scratch folder.
+
+.. code-block:: text
+
+   signoff run signoff/shp.toml --only lock,design,bench,faults -j 4
+   signoff run signoff/shp.toml --only bench,coverage,mutants -j 4
+   signoff run signoff/shp.toml --only rtl -D build=build/shp_r2 -D stage=11_eco -j 4
+   make synth BUILD_DIR=<folder> RTL_DIR=<copy of rtl> YOSYS_MAX_THREADS=2
+
+Each patch was also applied with ``patch -p1`` to a scratch copy of the tree,
+and ``signoff run signoff/shp.toml --only bench -j 4`` was run on the copy,
+which gave the failing lines above.
+
+6. Unchecked
+============
+
+- The checks act only in RTL bench runs under Verilator. Gate-level runs and
+  the mutants' runs simulate the design as Yosys reads it, without assertions,
+  so the checks back the argument for the two survivors but do not catch them.
+  Both stay survivors.
+- Each check holds for the stimulus of the twelve bench runs. No formal proof
+  of either property was run.
+- The full sign-off run (``make signoff``) was not repeated for this change.
