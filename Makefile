@@ -136,10 +136,18 @@ ci:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The signed-off database: the ECO round on the final layout
-SIGNOFF_STAGE ?= 11_eco
+# SIGNOFF_STAGE is set with the views in flow/backend.mk. The views are built
+# ahead of the run, because the sign-off command compares the committed LEF
+# and Liberty with them. Extra flags go to the command (--release, --record).
+SIGNOFF_FLAGS ?=
+
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ifneq ($(VIEW_STAGE),$(SIGNOFF_STAGE))
+$(error VIEW_STAGE $(VIEW_STAGE) is not the signed-off stage $(SIGNOFF_STAGE))
+endif
+endif
 
 .PHONY: signoff
 
-signoff: $(BUILD_DIR)/$(SIGNOFF_STAGE).gds $(BUILD_DIR)/$(SIGNOFF_STAGE).odb
-	bash flow/signoff.sh $(BUILD_DIR) $(SIGNOFF_STAGE)
+signoff: $(BUILD_DIR)/$(SIGNOFF_STAGE).gds $(BUILD_DIR)/$(SIGNOFF_STAGE).odb $(VIEWS)
+	SIGNOFF_CORES=$(SIGNOFF_CORES) bash flow/signoff.sh $(BUILD_DIR) $(SIGNOFF_STAGE) $(SIGNOFF_FLAGS)

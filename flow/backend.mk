@@ -11,19 +11,27 @@
 # ECO round      eco     11_eco.odb .def .v .spef .gds       flow/eco.tcl
 # hand-off       views   views/                              flow/views.tcl
 #
-# The views come from VIEW_STAGE, the final database unless an ECO round is
-# handed off (make views VIEW_STAGE=11_eco).
+# The views come from VIEW_STAGE, which is the signed-off stage unless given.
 
-KLAYOUT     ?= klayout
-DESIGN_TOP  ?= shp_top
-VIEW_STAGE  ?= 10_final
-VIEW_DIR    := $(BUILD_DIR)/views
-MACRO_LEF   := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+KLAYOUT       ?= klayout
+DESIGN_TOP    ?= shp_top
+MACRO_LEF     := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 
-VIEWS := $(addprefix $(VIEW_DIR)/$(DESIGN_TOP), .gds .lef .v .sdc _ss.lib _ff.lib _ss.spef _ff.spef) \
-         $(addprefix $(VIEW_DIR)/constraints/,$(notdir $(CONSTRAINTS)))
+# The signed-off database: the ECO round on the final layout
+SIGNOFF_STAGE ?= 11_eco
+VIEW_STAGE    ?= $(SIGNOFF_STAGE)
+VIEW_DIR      := $(BUILD_DIR)/views
+VIEW_DB       := $(BUILD_DIR)/$(VIEW_STAGE)
+RUN           ?= unrecorded
 
-.PHONY: cts grt route final gds eco views
+VIEW_MODELS := $(addprefix $(VIEW_DIR)/$(DESIGN_TOP), .lef _ss.lib _ff.lib)
+VIEWS := $(VIEW_MODELS) \
+         $(addprefix $(VIEW_DIR)/$(DESIGN_TOP), .gds .v _ss.spef _ff.spef) \
+         $(foreach mode,func shift,$(foreach corner,ss ff,$(VIEW_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).sdc)) \
+         $(addprefix $(VIEW_DIR)/constraints/,$(notdir $(CONSTRAINTS))) \
+         $(VIEW_DIR)/stage_table.rst $(VIEW_DIR)/fanout.txt
+
+.PHONY: cts grt route final gds eco views view-check
 
 cts:   $(BUILD_DIR)/7_cts.odb
 grt:   $(BUILD_DIR)/8_grt.odb
@@ -40,6 +48,13 @@ $(BUILD_DIR)/hash/final.md5: flow/final.tcl flow/common.tcl $(FLOW_COMMON) $(CON
 $(BUILD_DIR)/hash/gds.md5:   flow/gds.py
 $(BUILD_DIR)/hash/eco.md5:   flow/eco.tcl flow/common.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 $(BUILD_DIR)/hash/views.md5: flow/views.tcl flow/common.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+
+# The LEF and Liberty headers name the last commit of the design's inputs, so
+# a commit or an uncommitted change there writes them again.
+$(BUILD_DIR)/hash/commit.txt: FORCE
+	@mkdir -p $(@D)
+	@{ git log -1 --format=%h -- rtl flow constraints; git status --porcelain -- rtl flow constraints; } > $@.new 2>&1 || true
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ----------------------------------------------------------------------------
 # Clock tree and routing
@@ -82,29 +97,59 @@ $(BUILD_DIR)/%.gds: $(BUILD_DIR)/%.def $(BUILD_DIR)/hash/gds.md5
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# One session a corner. The abstract comes from the SS session.
-$(VIEW_DIR)/$(DESIGN_TOP)_ss.lib $(VIEW_DIR)/$(DESIGN_TOP)_ss.spef $(VIEW_DIR)/$(DESIGN_TOP).lef &: \
-        $(BUILD_DIR)/$(VIEW_STAGE).odb $(BUILD_DIR)/hash/views.md5
-	VIEW_CORNER=slow VIEW_STAGE=$(VIEW_STAGE) $(TIMED) $(OPENROAD_RUN) flow/views.tcl > $(BUILD_DIR)/logs/views_ss.log 2>&1 || { tail -30 $(BUILD_DIR)/logs/views_ss.log; exit 1; }
+VIEW_RUN := VIEW_STAGE=$(VIEW_STAGE) RUN=$(RUN) $(TIMED) $(OPENROAD_RUN) flow/views.tcl
 
-$(VIEW_DIR)/$(DESIGN_TOP)_ff.lib $(VIEW_DIR)/$(DESIGN_TOP)_ff.spef &: \
-        $(BUILD_DIR)/$(VIEW_STAGE).odb $(BUILD_DIR)/hash/views.md5
-	VIEW_CORNER=fast VIEW_STAGE=$(VIEW_STAGE) $(TIMED) $(OPENROAD_RUN) flow/views.tcl > $(BUILD_DIR)/logs/views_ff.log 2>&1 || { tail -30 $(BUILD_DIR)/logs/views_ff.log; exit 1; }
+# One session a corner for the timing models, and one a mode and corner for
+# the constraints. The abstract comes from the SS session of the models.
+$(VIEW_DIR)/$(DESIGN_TOP)_ss.lib $(VIEW_DIR)/$(DESIGN_TOP).lef &: \
+        $(VIEW_DB).odb $(VIEW_DB).spef $(BUILD_DIR)/hash/views.md5 $(BUILD_DIR)/hash/commit.txt
+	VIEW_CORNER=slow $(VIEW_RUN) > $(BUILD_DIR)/logs/views_ss.log 2>&1 || { tail -30 $(BUILD_DIR)/logs/views_ss.log; rm -f $(VIEW_DIR)/$(DESIGN_TOP)_ss.lib $(VIEW_DIR)/$(DESIGN_TOP).lef; exit 1; }
 
-$(VIEW_DIR)/$(DESIGN_TOP).gds: $(BUILD_DIR)/$(VIEW_STAGE).gds
+$(VIEW_DIR)/$(DESIGN_TOP)_ff.lib: $(VIEW_DB).odb $(VIEW_DB).spef $(BUILD_DIR)/hash/views.md5 $(BUILD_DIR)/hash/commit.txt
+	VIEW_CORNER=fast $(VIEW_RUN) > $(BUILD_DIR)/logs/views_ff.log 2>&1 || { tail -30 $(BUILD_DIR)/logs/views_ff.log; rm -f $@; exit 1; }
+
+$(VIEW_DIR)/$(DESIGN_TOP)_%_ss.sdc: $(VIEW_DB).odb $(VIEW_DB).spef $(BUILD_DIR)/hash/views.md5 scripts/timing_session.tcl
+	VIEW_CORNER=slow VIEW_MODE=$* $(VIEW_RUN) > $(BUILD_DIR)/logs/views_$*_ss.log 2>&1 || { tail -30 $(BUILD_DIR)/logs/views_$*_ss.log; rm -f $@; exit 1; }
+
+$(VIEW_DIR)/$(DESIGN_TOP)_%_ff.sdc: $(VIEW_DB).odb $(VIEW_DB).spef $(BUILD_DIR)/hash/views.md5 scripts/timing_session.tcl
+	VIEW_CORNER=fast VIEW_MODE=$* $(VIEW_RUN) > $(BUILD_DIR)/logs/views_$*_ff.log 2>&1 || { tail -30 $(BUILD_DIR)/logs/views_$*_ff.log; rm -f $@; exit 1; }
+
+# ASAP7 has one set of extraction rules, so both corners take the stage's own
+# extraction.
+$(VIEW_DIR)/$(DESIGN_TOP)_%.spef: $(VIEW_DB).spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEW_DIR)/$(DESIGN_TOP).v: $(BUILD_DIR)/$(VIEW_STAGE).v
+$(VIEW_DIR)/$(DESIGN_TOP).gds: $(VIEW_DB).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Functional constraints as the final session read them, with every port
-# delay resolved against its reference register.
-$(VIEW_DIR)/$(DESIGN_TOP).sdc: $(BUILD_DIR)/10_final.sdc
+$(VIEW_DIR)/$(DESIGN_TOP).v: $(VIEW_DB).v
 	@mkdir -p $(@D)
 	cp $< $@
 
+# The source constraints, which resolve each port budget when they are read
 $(VIEW_DIR)/constraints/%: constraints/%
 	@mkdir -p $(@D)
 	cp $< $@
+
+$(VIEW_DIR)/stage_table.rst: $(VIEW_DB).odb $(VIEW_DB).spef scripts/stage_table.tcl scripts/stages.txt scripts/timing_session.tcl
+	@mkdir -p $(@D)
+	ODB=$(VIEW_DB).odb SPEF_SS=$(VIEW_DB).spef OUT=$@ $(OPENROAD_RUN) scripts/stage_table.tcl > $(BUILD_DIR)/logs/views_stage_table.log 2>&1 \
+	    || { tail -30 $(BUILD_DIR)/logs/views_stage_table.log; rm -f $@; exit 1; }
+
+$(VIEW_DIR)/fanout.txt: $(VIEW_DB).odb scripts/fanout.tcl scripts/distributions.txt
+	@mkdir -p $(@D)
+	ODB=$(VIEW_DB).odb $(OPENROAD_RUN) scripts/fanout.tcl > $@.new 2>&1 || { tail -30 $@.new; exit 1; }
+	mv $@.new $@
+
+# ----------------------------------------------------------------------------
+# View check
+# ----------------------------------------------------------------------------
+
+# The LEF and both Liberty files as a macro in an empty top, against the
+# sign-off command's timing of the same ports.
+VIEW_CHECK_TIMING ?= build/signoff/shp/timing
+
+view-check: $(VIEW_MODELS)
+	VIEW_DIR=$(VIEW_DIR) TIMING_DIR=$(VIEW_CHECK_TIMING) $(OPENROAD_RUN) scripts/view_check.tcl

@@ -3,15 +3,19 @@
 # signoff.sh : sign-off command and the project's own measurements
 # ----------------------------------------------------------------------------
 #
-# Usage: flow/signoff.sh BUILD_DIR STAGE
+# Usage: flow/signoff.sh BUILD_DIR STAGE [SIGNOFF FLAGS]
 # Runs every check of the sign-off command on BUILD_DIR/STAGE.odb and .gds,
-# then the project's scripts on the same database. Reports go to
-# build/signoff/shp and build/signoff/own; the exit status is non-zero when
-# any of them misses.
+# then the project's scripts on the same database and the check of the views
+# in BUILD_DIR/views, which make builds from STAGE beforehand. Reports go to
+# build/signoff/shp and build/signoff/own, and the exit status is non-zero
+# when any of them misses.
 set -uo pipefail
 
 build_dir=$1
 stage=$2
+shift 2
+flags=("$@")
+cores=${SIGNOFF_CORES:-8}
 odb=$build_dir/$stage.odb
 spef=$build_dir/$stage.spef
 start=$build_dir/3_floorplan.odb
@@ -33,7 +37,7 @@ run() {
 # ----------------------------------------------------------------------------
 # Sign-off command
 # ----------------------------------------------------------------------------
-signoff run signoff/shp.toml -D build="$build_dir" -D stage="$stage" --out build/signoff/shp -j 8 || failed=$((failed + 1))
+signoff run signoff/shp.toml -D build="$build_dir" -D stage="$stage" --out build/signoff/shp -j "$cores" "${flags[@]}" || failed=$((failed + 1))
 
 # ----------------------------------------------------------------------------
 # Own measurements
@@ -47,6 +51,11 @@ run clock_tree        env ODB="$odb" SPEF_SS="$spef" SPEF_FF="$spef" SPEF_TT="$s
 run stage_table       env ODB="$odb" SPEF_SS="$spef" OUT="$own/stage_table.rst" $or scripts/stage_table.tcl
 run scan_flush        scripts/scan_flush.sh "$odb" "$build_dir/scan_chains.txt"
 run reset_x           bash tests/reset/run.sh
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+run view_check        env VIEW_DIR="$build_dir/views" TIMING_DIR=build/signoff/shp/timing $or scripts/view_check.tcl
 
 echo "signoff: $failed failed"
 [ "$failed" -eq 0 ]
