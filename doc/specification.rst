@@ -529,6 +529,11 @@ aspect, height over width       1.398
 utilization at the start        53.96 %
 ==============================  ====================
 
+The flow takes this outline as fixed figures from its settings, so a later
+netlist does not move it. The floorplan check reports the starting utilization
+of each netlist against 54 %, and a move of more than one point is recorded
+with its cause in the run record.
+
 The flow's hold buffers, repeaters and clock tree of section 4 then raise the
 utilization by several points (to 60.5 % in run r1), and the bands leave room
 for them.

@@ -16,7 +16,7 @@ set dbu    [$block getDbUnitsPerMicron]
 # Outline
 # ----------------------------------------------------------------------------
 
-# The core is sized from the netlist with scan flops, macros included.
+# The outline is frozen in the settings. Areas are reported against it.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -28,12 +28,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set width_step  [expr {4 * $site_width}]
-set height_step [expr {2 * $row_height}]
-set core_width  [expr {ceil(sqrt($core_area / $core_aspect) / $width_step) * $width_step}]
-set core_height [expr {round($core_width * $core_aspect / $height_step) * $height_step}]
 
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]

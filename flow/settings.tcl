@@ -43,7 +43,10 @@ set sdc_shift       constraints/shift.sdc
 # Synthesis
 # ----------------------------------------------------------------------------
 
-set synth_period_ps 1000
+# ABC's delay target is the logic's share of the 1000 ps period at SS: less
+# clock-to-output (65), setup (45), uncertainty (30), the derated clock tree
+# (40) and the wires and buffers that placement adds (about 120).
+set synth_delay_ps  700
 set synth_driver    BUFx2_ASAP7_75t_L
 set synth_load_ff   3.898
 set synth_tie_high  {TIEHIx1_ASAP7_75t_L H}
@@ -69,9 +72,13 @@ set scan_no_end     {*stage1_q*}
 # Floorplan
 # ----------------------------------------------------------------------------
 
+# Outline frozen with the RTL: the core that 54 % starting utilization and an
+# aspect of 1.4 gave the netlist at the freeze. A later netlist keeps it.
+set core_width       138.24
+set core_height      193.32
+set core_margin      1.08
 set core_utilization 0.54
 set core_aspect      1.4
-set core_margin      1.08
 set site_name        asap7sc7p5t
 set row_height       0.270
 set site_width       0.054
@@ -160,7 +167,7 @@ set place_density    0.62
 
 # Gain-based buffering builds a tree for scan_en instead of a chain.
 set buffer_gain      4.0
-set setup_margin_ps  0
+set setup_margin_ps  20
 set max_utilization  80
 set slvt_share_limit 0.28
 

@@ -78,7 +78,7 @@ close $constraint_file
 
 # Delay-oriented mapping with sizing, as the area script of the platform does.
 set abc_script "+strash;dch;map,{D},-B,0.9;topo;stime,-c;buffer,-c;upsize,{D},-c;dnsize,{D},-c"
-abc -script $abc_script -D $synth_period_ps -constr $abc_constraints \
+abc -script $abc_script -D $synth_delay_ps -constr $abc_constraints \
     {*}$liberty_args {*}$dont_use_args
 
 splitnets

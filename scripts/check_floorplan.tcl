@@ -68,10 +68,24 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
 set target      [expr {100.0 * $core_utilization}]
-if {abs($utilization - $target) > 2.0} {
-    miss [format "utilization %.2f%% is not within 2 points of %.0f%%" $utilization $target]
+# The outline was sized at 54 % with the frozen RTL. A netlist that moves the
+# figure by more than a point needs its cause in the run record, and one more
+# than three points off would crowd placement at its 62 % density.
+set moved [expr {$utilization - $target}]
+if {abs($moved) > 3.0} {
+    miss [format "utilization %.2f%% is %+.2f points from %.0f%%" $utilization $moved $target]
+} elseif {abs($moved) > 1.0} {
+    pass [format "utilization %.2f%% (%+.2f points from %.0f%%: record the cause in the run record)" $utilization $moved $target]
 } else {
-    pass [format "utilization %.2f%% (target %.0f%%)" $utilization $target]
+    pass [format "utilization %.2f%% (%+.2f points from %.0f%%)" $utilization $moved $target]
+}
+
+set frozen_width  [um [$core dx]]
+set frozen_height [um [$core dy]]
+if {abs($frozen_width - $core_width) > 0.001 || abs($frozen_height - $core_height) > 0.001} {
+    miss [format "core %.3f x %.3f um is not the frozen %.3f x %.3f um" $frozen_width $frozen_height $core_width $core_height]
+} else {
+    pass [format "core %.3f x %.3f um (frozen outline)" $frozen_width $frozen_height]
 }
 
 set aspect [expr {double([$core dy]) / [$core dx]}]
