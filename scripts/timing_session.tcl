@@ -51,10 +51,12 @@ dict for {group date} $lib_groups {
             if {$count == 0} {
                 error "$lib: the ICG falling-arc condition was not found"
             }
+            # Written aside and renamed, since sessions run side by side.
             set lib $lib_copy_dir/[file tail $lib]
-            set stream [open $lib w]
+            set stream [open $lib.[pid] w]
             puts -nonewline $stream $text
             close $stream
+            file rename -force $lib.[pid] $lib
         }
         read_liberty $lib
     }
