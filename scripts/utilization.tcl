@@ -15,8 +15,12 @@ if {$block eq "NULL"} {
 }
 set dbu [$block getDbUnitsPerMicron]
 
+# The frozen outline was sized at 54 % with the RTL of the freeze. A later
+# netlist that moves the figure by more than a point is recorded with its
+# cause, and one more than three points off would crowd the 62 % placement.
 set start_target    54.0
-set start_tolerance  2.0
+set start_note       1.0
+set start_tolerance  3.0
 set acs_band_limit  85.0
 
 # ----------------------------------------------------------------------------
@@ -117,13 +121,18 @@ puts ""
 set failures {}
 
 if {$stage eq "start"} {
-    set low  [expr {$start_target - $start_tolerance}]
-    set high [expr {$start_target + $start_tolerance}]
-    set verdict [expr {$utilization >= $low && $utilization <= $high ? "pass" : "FAIL"}]
-    puts [format "start utilization %.2f %% against %.0f %% +- %.0f points: %s" \
-        $utilization $start_target $start_tolerance $verdict]
+    # The start figure counts the synthesized cells and the macros, as the
+    # outline was sized, without the taps that the floorplan adds.
+    set start [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+    set moved [expr {$start - $start_target}]
+    set verdict [expr {abs($moved) <= $start_tolerance ? "pass" : "FAIL"}]
+    puts [format "start utilization %.2f %% without taps, %+.2f points from %.0f %% (at most %.0f): %s" \
+        $start $moved $start_target $start_tolerance $verdict]
+    if {abs($moved) > $start_note} {
+        puts [format "note: more than %.0f point from %.0f %%, so the run record gives the cause" $start_note $start_target]
+    }
     if {$verdict ne "pass"} {
-        lappend failures "start utilization [format %.2f $utilization] % lies outside $low to $high %"
+        lappend failures "start utilization [format %.2f $start] % lies more than $start_tolerance points from $start_target %"
     }
     puts ""
     puts "Cells are not placed yet, so no band is reported."
