@@ -9,7 +9,7 @@ patience = 4
 # The database that is signed off: the final stage, or the ECO round on it
 [vars]
 build = "build/shp"
-stage = "10_final"
+stage = "11_eco"
 
 # ----------------------------------------------------------------------------
 # Built files
@@ -19,6 +19,15 @@ stage = "10_final"
 synth = "$build/1_synth.v"
 odb   = "$build/$stage.odb"
 gds   = "$build/$stage.gds"
+
+# Hand-off views that integration reads first, committed under views/
+[[rebuilt]]
+committed = "views/shp_top.lef"
+built     = "$build/views/shp_top.lef"
+
+[[rebuilt]]
+committed = "views/shp_top_*.lib"
+built     = "$build/views/shp_top_*.lib"
 
 # ----------------------------------------------------------------------------
 # Memories
