@@ -12,9 +12,9 @@ six ``fakeram_256x128`` macros, runs its core at 1.0 GHz and is configured over
 AHB-Lite on a 400 MHz fabric clock. The ports and registers are specified in
 *shp_top Interface*, and the design in *shp_top Specification*.
 
-Figures marked "run r2" come from the signed-off database of run r2 (stage
-``11_eco``) and from its sign-off reports. They will be replaced by those of
-the release run.
+Figures marked "run r4" come from the signed-off database of run r4 (stage
+``11_eco``), the release run of version 1.0, and from its sign-off reports
+and project scripts.
 
 2. Outline, pins and keep-out
 =============================
@@ -23,7 +23,7 @@ the release run.
 -----------
 
 The block is a rectangle with its long edges west and east. Its outline is
-given in the following table (run r2).
+given in the following table (run r4).
 
 ==============================  =====================================
 Item                            Value
@@ -40,19 +40,19 @@ supply layers                   M8 and M9, pins on M9
 
 Every signal pin is a 0.024 x 0.084 um shape on the die edge. The following
 table gives the pins of each edge, their layer and where they lie along the
-edge, in um from the die's south-west corner (run r2, LEF view).
+edge, in um from the die's south-west corner (run r4, LEF view).
 
 =======  ======  ==============================================================  ==================
 Edge     Layer   Pins                                                            Span
 =======  ======  ==============================================================  ==================
-West     M4      ``wr_valid``, ``wr_ready``, ``wr_data``, ``wr_zone``            y 40.9 to 132.1
-West     M4      ``usr_valid``, ``usr_first``, ``usr_data``                      y 161.1 to 186.6
-East     M4      ``shp_valid``, ``shp_data``                                     y 21.0 to 118.7
-East     M4      ``cor_valid``, ``cor_first``, ``cor_data``                      y 109.6 to 186.7
-North    M5      AHB-Lite ports, ``fab_clk`` (x 44.7), ``fab_rst_n`` (x 35.6)    x 8.4 to 66.0
+West     M4      ``wr_valid``, ``wr_ready``, ``wr_data``, ``wr_zone``            y 49.2 to 130.1
+West     M4      ``usr_valid``, ``usr_first``, ``usr_data``                      y 153.2 to 187.8
+East     M4      ``shp_valid``, ``shp_data``                                     y 23.7 to 123.0
+East     M4      ``cor_valid``, ``cor_first``, ``cor_data``                      y 153.9 to 187.9
+North    M5      AHB-Lite ports, ``fab_clk`` (x 41.1), ``fab_rst_n`` (x 27.6)    x 1.9 to 66.0
 South    M5      ``core_clk`` (x 67.9, in the ACS band)                          x 67.9
-South    M5      ``core_rst_n`` (x 44.7), ``scan_en``, ``scan_mode``             x 3.2 to 44.8
-South    M5      ``scan_in``, ``scan_out``                                       x 0.8 to 9.9
+South    M5      ``core_rst_n`` (x 35.8), ``scan_en``, ``scan_mode``             x 2.0 to 35.9
+South    M5      ``scan_in``, ``scan_out``                                       x 0.8 to 14.5
 =======  ======  ==============================================================  ==================
 
 The exact place of each pin is in the LEF view. The north pins stay between
@@ -76,36 +76,36 @@ in M8 and M9 straps, given in the following table. Offsets are to the strap's
 centre line, from the core's south-west corner.
 
 =======  ===========  ======  =======  =======  ======  ==========================================
-Layer    Direction    Width   Spacing  Pitch    Offset  Straps (run r2)
+Layer    Direction    Width   Spacing  Pitch    Offset  Straps (run r4)
 =======  ===========  ======  =======  =======  ======  ==========================================
 M8       horizontal   1.6 um  1.6 um   21.6 um  2.0 um  9 per net, inside the block, obstructed in the LEF
 M9       vertical     1.6 um  1.6 um   21.6 um  2.0 um  7 per net, the block's supply pins
 =======  ===========  ======  =======  =======  ======  ==========================================
 
-In die coordinates the ``VSS`` pins are centred at x = 3.08 + 21.6 k um and the
-``VDD`` pins at x = 6.28 + 21.6 k um (k = 0 to 6). Each runs from y 1.071 to
-194.409 um. The chip's grid must connect to all fourteen pins. It can do so by
-M9 straps that continue the block's straps across the north and south edges,
-or by straps that lie on the block's pins over the block. The chip's M8 must
-stay outside the outline.
+In die coordinates (run r4, LEF view) the ``VSS`` pins are centred at
+x = 3.08 + 21.6 k um and the ``VDD`` pins at x = 6.28 + 21.6 k um (k = 0 to 6).
+Each runs from y 1.071 to 194.409 um. The chip's grid must connect to all
+fourteen pins. It can do so by M9 straps that continue the block's straps
+across the north and south edges, or by straps that lie on the block's pins
+over the block. The chip's M8 must stay outside the outline.
 
 The block's static drop was analysed with ideal supplies over the whole length
 of its M9 pins, at the typical corner (0.7 V), and with 4 mW for each SRAM. The
-following table gives the result (run r2, sign-off ``ir`` and ``power``
+following table gives the result (run r4, sign-off ``ir`` and ``power``
 checks).
 
 ==================================  =====================================
 Figure                              Value
 ==================================  =====================================
-drop on ``VDD``                     1.03 % (7.24 mV)
-drop on ``VSS``                     0.97 % (6.76 mV)
-power, bench workload at TT         71.4 mW, about 102 mA a rail
+drop on ``VDD``                     0.99 % (6.93 mV)
+drop on ``VSS``                     0.95 % (6.62 mV)
+power, bench workload at TT         73.3 mW, about 105 mA a rail
 power assumed for each SRAM         4 mW
 ==================================  =====================================
 
 The drops of the chip and the block add, and the specification allows 2 % per
-rail in all. The chip's grid may therefore drop at most 0.96 % on ``VDD`` and
-1.03 % on ``VSS`` up to the block's M9 pins. Both the power and the drop are
+rail in all. The chip's grid may therefore drop at most 1.00 % on ``VDD`` and
+1.05 % on ``VSS`` up to the block's M9 pins. Both the power and the drop are
 estimates, because the SRAM's power is the 4 mW assumed, not a characterized
 figure.
 
@@ -124,7 +124,7 @@ Clock          ``func``    ``shift``   Pin
 
 Sign-off drove each clock port with a ``BUFx2_ASAP7_75t_L``. The chip's driver
 must give a slew at the pin no larger than that buffer does. The insertion
-delay of each tree and the slews are given in the following table (run r2).
+delay of each tree and the slews are given in the following table (run r4).
 Arrivals count from the port with that driver, as ``scripts/clock_tree.tcl``
 measures them on the database, and span the flops of the clock. The Liberty
 views carry the tree's delay without the driver, as ``min_clock_tree_path`` and
@@ -133,16 +133,16 @@ views carry the tree's delay without the driver, as ``min_clock_tree_path`` and
 ======================================  ===================  ===================  ===================  ===================
 Figure                                  ``core_clk``, SS     ``core_clk``, FF     ``fab_clk``, SS      ``fab_clk``, FF
 ======================================  ===================  ===================  ===================  ===================
-insertion at flops, min to max          295.5 to 369.3 ps    171.9 to 229.0 ps    144.2 to 172.4 ps    83.2 to 107.9 ps
-insertion at flops, mean                316.2 ps             185.9 ps             156.3 ps             92.9 ps
-Liberty clock tree path, rise           210.3 to 330.6 ps    130.8 to 216.8 ps    105.1 to 141.8 ps    67.8 to 97.5 ps
-slew at the pin, ``BUFx2`` driver       77.6 ps              37.3 ps              57.5 ps              27.4 ps
-pin capacitance (Liberty)               12.75 fF             13.21 fF             9.22 fF              9.45 fF
-worst slew on the tree                  126.1 ps             120.6 ps             78.1 ps              72.1 ps
+insertion at flops, min to max          280.8 to 363.4 ps    163.0 to 222.6 ps    149.1 to 172.7 ps    85.2 to 105.4 ps
+insertion at flops, mean                313.5 ps             184.4 ps             156.1 ps             91.5 ps
+Liberty clock tree path, rise           227.6 to 318.0 ps    142.9 to 207.1 ps    109.5 to 140.4 ps    70.3 to 94.4 ps
+slew at the pin, ``BUFx2`` driver       85.3 ps              40.9 ps              61.2 ps              29.2 ps
+pin capacitance (Liberty)               14.08 fF             14.54 fF             9.88 fF              10.11 fF
+worst slew on the tree                  126.5 ps             113.8 ps             73.8 ps              57.5 ps
 ======================================  ===================  ===================  ===================  ===================
 
 The worst slew at a register clock pin is 22.8 ps at the typical corner
-(run r2, sign-off ``clocks`` check), against the sign-off limit of 60 ps. The six
+(run r4, sign-off ``clocks`` check), against the sign-off limit of 60 ps. The six
 SRAMs are on the ``core_clk`` tree and ungated.
 
 5. Port budgets and latency
@@ -175,20 +175,20 @@ retiming flop.
 
 The constraints resolve the mean arrival to the register that lies nearest to
 it at each corner, and name that register as the reference pin of every port
-delay. The registers of run r2 are given in the following table. They are
+delay. The registers of run r4 are given in the following table. They are
 those of the sign-off timing and of the constraint views of section 8.
 
 =============  ======  ====================================================  =============
 Clock          Corner  Register                                              Arrival
 =============  ======  ====================================================  =============
-``core_clk``   SS      ``g_lane[0].u_acs.metric_q[40]``                      316.2 ps
-``core_clk``   FF      ``u_cfg.shadow_cost_q[45]``                           185.9 ps
-``fab_clk``    SS      ``u_cfg_cdc.config_holding_q[186]``                   156.4 ps
-``fab_clk``    FF      ``u_cfg_cdc.config_holding_q[107]``                   92.9 ps
+``core_clk``   SS      ``u_bank_ctl.tbu_first_q_copy[1]``                    313.5 ps
+``core_clk``   FF      ``u_cfg.shadow_cost_q[250]``                          184.4 ps
+``fab_clk``    SS      ``u_cfg_cdc.config_holding_q[53]``                    156.1 ps
+``fab_clk``    FF      ``u_cfg_cdc.config_holding_q[34]``                    91.6 ps
 =============  ======  ====================================================  =============
 
-The port registers lie within 48.3 ps of the mean on ``core_clk`` and 15.2 ps
-on ``fab_clk`` at SS (run r2, sign-off ``clocks`` check).
+The port registers lie within 25.7 ps of the mean on ``core_clk`` and 9.8 ps
+on ``fab_clk`` at SS (run r4, sign-off ``clocks`` check).
 
 5.2 Latency
 -----------
@@ -198,7 +198,7 @@ Beat j of a write group accepted in cycle T + j leaves on ``shp_data`` with
 gap. The specification allows at most 528 cycles, and the channel sequencers
 can schedule program data against the 520. A corrected beat taken in cycle C
 returns on ``usr_data`` in cycle C + 4. The write latency was 520 cycles for
-every beat of every testbench run (run r2, sign-off ``bench`` figures).
+every beat of every testbench run (run r4, sign-off ``bench`` figures).
 
 6. Resets
 =========
@@ -230,7 +230,7 @@ both                   both outcomes apply, and ``wr_ready`` stays 0 until ``ENA
 
 The block has full scan with eight chains, stitched by the flow after
 placement. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The chains are
-given in the following table (run r2, ``scan_chains.txt`` of the database and
+given in the following table (run r4, ``scan_chains.txt`` of the database and
 the scan shift simulation).
 
 =======  ============  =====  ===========================================
@@ -253,7 +253,7 @@ the pins in test. In ``func`` both ``scan_en`` and ``scan_mode`` must be 0.
 ``make views`` builds the views into ``build/shp/views`` from the signed-off
 stage (``SIGNOFF_STAGE``, ``11_eco``), every one from that database, and
 ``make signoff`` builds them before it signs off. The views are given in the
-following table. Those in the table were built from the run r2 database.
+following table. Those in the table were built from the run r4 database.
 
 =================================  ====================================================================  ===========================================
 View                               Contents                                                              Generator
@@ -284,7 +284,14 @@ have no arcs in them, and ``shift`` is timed from the netlist with its own
 constraints. ``make view-check`` loads the LEF and each model as a macro in an
 empty top and compares one input and one output of each edge with the
 sign-off timing. Its record for the run r2 database is *Hand-off views of the
-run r2 database*.
+run r2 database*. On the run r4 database it passed at SS and FF, as recorded
+in *Run r4: release 1.0 from a clean checkout* (its output is
+``runs/r4/view_check.txt``).
+
+The LEF and both Liberty files are also committed under ``views/``. The
+committed copies were built from the database of run r3, the stage-by-stage
+build of the same design commit (``a00825e``), and equal the views of run r4. Every sign-off run builds the views again and compares them with
+the committed copies (the ``rebuilt`` check).
 
 The following rest on estimates:
 
@@ -294,6 +301,6 @@ The following rest on estimates:
   timing models passes through an SRAM.
 - Power and static drop take 4 mW for each SRAM.
 - The timing models carry no on-chip variation. At the ports checked, they
-  showed up to 58.9 ps more slack at SS and 31.1 ps at FF than sign-off (run
-  r2), so the chip should time the block's ports against the budgets of
-  section 5, or apply its derates around the models.
+  showed up to 53.6 ps more slack at SS and 30.8 ps at FF than sign-off, and
+  at most 0.5 ps less (run r4), so the chip should time the block's ports
+  against the budgets of section 5, or apply its derates around the models.

@@ -15,11 +15,24 @@ Run    Stage       WNS (ps)      TNS (ps)    Hold (ps)  Overflow  DRC        Cel
 r0     6_place     +29.1         0           -2.4 [1]   not run   not run    7,060 um2   ``r0_trial_placement.rst``
 r1     10_final    -6.2          -7.8        -13.9      0         0          7,563 um2   ``r1_first_route.rst``
 r2     11_eco      +0.2          0           +5.6       0         0          7,517 um2   ``r2_signed_off.rst``
+r3a    8_grt       +5.2 [2]      0           +9.9 [2]   0         not run    7,504 um2   ``r3_closure.rst``
+r3b    10_final    +38.7 [2]     0           +4.1 [2]   0         0 [3]      8,292 um2   ``r3_closure.rst``
+r3c    10_final    +12.9 [2]     0           -0.5 [2]   0         0 [3]      7,715 um2   ``r3_closure.rst``
+r3     11_eco      +32.5         0           +3.9       0         0          8,294 um2   ``r3_closure.rst``
+r4     11_eco      +32.5         0           +3.9       0         0          8,294 um2   ``r4_release.rst``
 =====  ==========  ============  ==========  =========  ========  =========  ==========  ==========================
 
 [1] With ideal clocks, before the clock tree.
+[2] The flow's own report of the stage, not the sign-off command.
+[3] Router violations after detailed routing.
 
-Figures of r0 are the flow's reports; figures of r1 and r2 are those of the
-sign-off command (``runs/r1/signoff_summary.txt``, ``runs/r2/signoff_summary.txt``).
-Run r2 gave SIGNOFF PASS, and ``runs/signoff.csv`` holds its recorded figures. Cell area is that of the standard
-cells without taps, fill and macros (51,164 cells in r0, 56,360 in r1, 55,614 in r2).
+Figures of r0 and of the attempts r3a to r3c are the flow's reports. Those
+of r1, r2, r3 and r4 are the sign-off command's (``signoff_summary.txt`` in
+each run's folder). r3a to r3c are attempts on the branch-cost stage, judged
+at global route. r3 is the stage-by-stage build of r3b through the ECO round,
+and r4 the release run, built by one ``make signoff`` in a clean checkout of the same
+design commit. Runs r2 and r4 gave SIGNOFF PASS, and ``runs/signoff.csv``
+holds the figures recorded from r4. The sign-off of r3 failed only ``rebuilt``
+and ``record``, which r4 settled (``r3_closure.rst``). Cell area is that of the standard cells
+without taps, fill and macros (51,164 cells in r0, 56,360 in r1, 55,614 in
+r2, 61,880 in r3, 61,880 in r4).

@@ -9,90 +9,142 @@ inverse returns the user data from the decoders' corrected beats. The block is
 hardened flat on ASAP7 at 1.0 GHz as sign-off level `shp`, with six
 256x128 SRAMs, and is configured over AHB-Lite on a 400 MHz fabric clock.
 
-<img src="runs/shp_layout.png" width="300" alt="shp_top layout, run r2">
+<img src="runs/shp_layout.png" width="300" alt="shp_top layout, run r4">
 
-Routed layout of run r2: macros dark blue, standard cells grey, buffers
+Routed layout of run r4: macros dark blue, standard cells grey, buffers
 orange, M7 signal wires green. Data flows west to east: write ports, the
 `u_data0/1` column, the bank channel, `u_data2/3`, the ACS band, the survivor
 column and the east ports.
 
+## Release 1.0
+
+Release 1.0 of `shp_top` is commit 709a4dd, signed off by run r4
+(`runs/r4_release.rst`). In a fresh clone with an empty `build/`, one
+`make signoff` rebuilt every stage from synthesis to the GDS of the ECO round
+and built the views (88 minutes). A run of its own then recorded the figures
+in `runs/signoff.csv`, since the sign-off command refuses to record in a
+release run, and `make signoff SIGNOFF_FLAGS=--release` on the recorded
+commit, with nothing left to rebuild, gave SIGNOFF PASS at level `shp` with
+the release bars and nothing open, and every project script passed. The
+checkpoints are equal byte for byte to those of the stage-by-stage build r3.
+The hand-off views are the following.
+
+| View | Location | Generator |
+|---|---|---|
+| LEF abstract | `views/shp_top.lef` (committed), `build/shp/views/` | `flow/views.tcl` |
+| Liberty, SS and FF | `views/shp_top_ss.lib`, `views/shp_top_ff.lib` (committed) | `flow/views.tcl`, one corner a session |
+| GDS | `build/shp/views/shp_top.gds` | `flow/gds.py` on `11_eco.def` |
+| routed netlist | `build/shp/views/shp_top.v` | `flow/eco.tcl` |
+| SPEF, SS and FF | `build/shp/views/shp_top_ss.spef`, `shp_top_ff.spef` | `flow/eco.tcl` (one set of RC rules) |
+| constraints | `build/shp/views/shp_top_{func,shift}_{ss,ff}.sdc`, `constraints/` | `flow/views.tcl` |
+| stage table | `build/shp/views/stage_table.rst`, excerpt in `runs/r4/` | `scripts/stage_table.tcl` |
+| fanout report | `build/shp/views/fanout.txt`, excerpt in `runs/r4/` | `scripts/fanout.tcl` |
+
+The sign-off command's `rebuilt` check compares the committed LEF and Liberty
+with the ones that each sign-off run builds. *shp_top Integration Notes*
+(`doc/integration.rst`) is the integrator's datasheet for these views.
+
 ## Targets and results
 
 The targets are the specification's limits (`signoff/shp.limits.toml`,
-locked). Every figure below comes from run r2: the RTL of commit 4bdb471 and
-the flow of commit f17625b, with the ECO round of commit 5b3c7f1, signed off by
-`signoff` 1.6d with `signoff run signoff/shp.toml -D stage=11_eco --record`
-(figures in `runs/signoff.csv`). A row that names another source says so.
+locked). Every figure below comes from run r4 (built at commit e35c275,
+released at 709a4dd, design commit a00825e), signed off by `signoff` 1.6d
+(figures in `runs/signoff.csv`). A row that names another
+source says so.
 
-| Target | Limit | Measured (r2) | Met |
+| Target | Limit | Measured (r4) | Met |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, func | 1,000 ps | setup slack +0.2 ps | yes |
-| Hold at SS and FF, both modes | 0 ps | +5.6 ps (FF), +16.1 ps (SS) | yes |
+| Core clock, SS 0.63 V 100 C, func | 1,000 ps | setup slack +32.5 ps (closure goal +20 ps) | yes |
+| Hold at SS and FF, both modes | 0 ps | +3.9 ps (FF), +12.5 ps (SS) | yes |
 | Fabric clock | 2,500 ps | no path below the slack above | yes |
-| Shift mode, both clocks | 10 ns | setup +462 ps, hold +5.6 ps | yes |
+| Shift mode, both clocks | 10 ns | setup +472.6 ps, hold +3.9 ps | yes |
 | Throughput | 15 bits per lane per cycle | 15.0 (120 at 8 lanes), bench workload | yes |
 | Lanes | 7 to 8 | 8 | yes |
 | Latency, write to shaped output | at most 528, identical | 520 for every beat of every bench run | yes |
-| Static IR drop, 4 mW per SRAM | 2 % per rail | 1.03 % (7.2 mV) | yes |
-| SLVT share | at most 28 % | 0.39 % (`scripts/slvt_share.tcl`) | yes |
-| Distribution fanout | 16 loads, clones named | 13 loads, all named (`scripts/fanout.tcl`) | yes |
-| Starting utilization | 54 % | 53.96 % by the flow, 54.67 % with taps | yes |
-| Outline | rectangle 1.4:1 | core 138.24 x 193.32 um (1.398) | yes |
+| Static IR drop, 4 mW per SRAM | 2 % per rail | 0.99 % (6.9 mV) | yes |
+| SLVT share | at most 28 % | 0.38 % (`scripts/slvt_share.tcl`) | yes |
+| Distribution fanout | 16 loads, clones named | 14 loads, all named (`scripts/fanout.tcl`) | yes |
+| Outline | die 27,440 to 27,450 um², rectangle 1.4:1 | 140.40 x 195.48 um (27,445 um²), core 138.24 x 193.32 um | yes |
+| Starting utilization | 54 % | 54 % at the freeze; 56.39 % for this netlist in the frozen outline (+2.4 points from the 700 ps ABC target, `runs/r3_closure.rst`) | moved, recorded |
 | Clock-pin slew (ASAP7, TT) | 60 ps | 22.8 ps | yes |
-| Placed cells | about 50,000 | 55,614 routed (51,164 at trial placement, r0) | estimate |
+| Port-register skew (ASAP7) | 50 ps | 25.7 ps (SS) | yes |
+| Placed cells | about 50,000 | 61,880 routed, 53,359 synthesized; the ceiling is 100,000 | above the plan |
 | DRC, LVS, routing | clean | 0 markers beyond stock rules, LVS pass, 0 router violations | yes |
-| Stage table | reported | `runs/r2/stage_table.rst`; least slack 0.2 ps, branch-cost lookup | yes |
+| Stage table | reported | `runs/r4/stage_table.rst`; least slack +32.5 ps, branch-cost lookup | yes |
+| Coverage, mutants | (project) | 100 % lines, 99.0 % branches; 93 % of mutants, 100 % of control mutants | yes |
 
 ## What is closed and what is open
 
-Level `shp` is signed off: run r2 gave SIGNOFF PASS at every check
-(28 passed, the rest not applicable), and the project's own scripts passed on
-the same database (utilization, SLVT share, fanout, clock tree, stage table,
-scan flush through all eight chains, four-state reset simulation).
+Level `shp` is signed off and released: run r4 gave SIGNOFF PASS with the
+release bars, and the project's own scripts passed on the same database.
 `signoff/pending` holds no row.
 
-Closed: specification and interface documents, reference model, RTL (RTL
-freeze at commit 4bdb471), self-checking bench (12 runs; coverage 100 % of
-lines and 98.9 % of branches; 93 % of mutants and 100 % of control mutants
-caught), constraints by mode, the flow to GDS with a scripted ECO round, and
-the hand-off views built by `make views VIEW_STAGE=11_eco`.
+Closed: specification and interface documents, reference model, RTL,
+self-checking bench, constraints by mode, the flow to GDS with a scripted ECO
+round, hand-off views and integration notes, the setup margin of the
+branch-cost stage (goal +20 ps, `runs/r3_closure.rst`), and a rebuild of every
+stage by one `make signoff` from a clean checkout that repeats the
+stage-by-stage build byte for byte.
 
 Open and known weaknesses:
 
-- Setup closes with 0.2 ps at SS. The branch-cost lookup (888 ps) is the
-  critical stage, ahead of the ACS recursion (859 ps).
+- Hold at FF closes with +3.9 ps, the thinnest margin of the block. The
+  chip's flat timing can read hold inside a block a few picoseconds worse.
+- Setup closes with +32.5 ps at SS on the branch-cost lookup, above the
+  closure goal of +20 ps. The 700 ps ABC target that bought it raised the
+  synthesized cells by 12.7 %, so the block has 61,880 placed cells against
+  the plan's 50,000, and the starting utilization in the frozen outline is
+  56.39 % against the 54 % of the freeze (`runs/r3_closure.rst`).
 - Every path through an SRAM is an estimate: the macro has a typical-only
   Liberty view, timed with a 10 % derate, and its power is the 4 mW of the
-  specification.
-- Two mutants survive and are unobservable at the ports (`runs/r2_signed_off.rst`).
-- `make signoff` from a clean checkout has not been run end to end in one
-  go: run r2 was made stage by stage from the committed scripts, and its ECO
-  round and GDS were started by hand from the same commands.
+  specification. The static drop and the power figures rest on it too.
+- The Liberty views carry no on-chip variation, and at the ports checked they
+  read up to 53.6 ps more slack at SS than sign-off (`runs/r4/view_check.txt`).
+  `shift` has no timing model. No chip floorplan or router has read the LEF.
+- Two mutants survive, both argued equivalent. RTL assertions check their
+  premises in every bench run (`runs/mutant_assertions.rst`), but the mutation
+  runs simulate without assertions, so the mutants stay survivors.
+- Attempt r3c (tight ABC target on the branch-cost cone only) was stopped
+  after routing at +12.9 ps and never went through the ECO round.
+- The release was built at e35c275 and signed off with the release bars at
+  709a4dd, one commit later that adds only `runs/signoff.csv`, because the
+  sign-off command will not record in a release run. One uninterrupted
+  `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of 709a4dd has
+  not been run.
+- The core reset synchronizer needed a clock tap of its own in the ECO round
+  to meet the port-register skew (`runs/r3_closure.rst`). The tree builder
+  still puts it on a far leaf.
 
 ## Using it
 
 The flow is the project's own Yosys and OpenROAD Tcl, one script per stage
-with a checkpoint database each, driven by `make`:
+with a checkpoint database each, driven by `make` at a pinned 8 threads:
 
     make synth floorplan pdn gpl place   # front end, build/shp/1_synth.v to 6_place.odb
-    make cts grt route final gds         # back end, to 10_final.odb and 10_final.gds
-    make eco views VIEW_STAGE=11_eco     # ECO round and hand-off views
-    make signoff                         # sign-off command and own scripts on 11_eco
+    make cts grt route final gds eco     # back end, to 11_eco.odb and 11_eco.gds
+    make views                           # hand-off views of the signed-off stage (11_eco)
+    make signoff                         # all of the above, the sign-off command, own scripts, view check
     make ci                              # the test command: every landing's checks
 
-`build/` is a work folder; every result is rebuilt from committed files.
-`make ci` runs the model tests, the lane unit test, the four-state reset
-simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow
-through global placement, the floorplan check and `signoff run --early`, and
-ends with a count of passed and failed steps.
+A release is two runs: `make signoff SIGNOFF_FLAGS=--record RUN=NAME`, a
+commit of `runs/signoff.csv`, then `make signoff SIGNOFF_FLAGS=--release
+RUN=NAME`, which rebuilds nothing when no input changed.
+`build/` is a work folder, and every result is rebuilt from committed files.
+Each stage depends on a hash of its scripts, settings and sources, so a stage
+is made again only when the content of its inputs changes. `make ci` runs the
+model tests, the lane unit test, the four-state reset simulation,
+`signoff run --only lock,design,bench,coverage,mutants`, the flow through
+global placement, the floorplan check and `signoff run --early`, and ends with
+a count of passed and failed steps.
 
 ## Required tools
 
 - `signoff` (the installed sign-off command, 1.6d): the project's sign-off.
   Only SIGNOFF PASS is signed off.
 - Yosys with `read_slang`, OpenROAD and OpenSTA, KLayout, Verilator 5,
-  Icarus Verilog, Python 3.11 with pytest, and the ASAP7 platform of
-  OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
+  Icarus Verilog, Python 3.11 with pytest, git (the view headers name the
+  design commit), and the ASAP7 platform of OpenROAD-flow-scripts in
+  `$FLOW_HOME/platforms/asap7`.
 
 ## Layout of the repository
 
@@ -102,9 +154,11 @@ ends with a count of passed and failed steps.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level bench, its reference model and AHB master, the SRAM model |
 | `model/` | Python reference model and its tests |
-| `tests/` | vector file and generator, lane unit test, reset and scan simulations |
+| `tests/` | vector file and generator, lane unit test, reset and scan simulations, planted faults |
 | `constraints/` | `func.sdc`, `shift.sdc` |
 | `flow/` | one script per stage, `settings.tcl` by stage |
 | `scripts/` | the project's own measurements |
 | `signoff/` | sign-off configuration, locked limits, pending list |
+| `views/` | committed LEF and Liberty views of the release |
 | `runs/` | run table, run records, report excerpts, layout picture |
+
