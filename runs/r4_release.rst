@@ -24,7 +24,8 @@ refuses to write the record in a release run:
 
    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
-The second command wrote ``runs/signoff.csv`` from the same database in a run
+The view check then failed for want of the sign-off timing, and make ended
+with exit status 2. The second command wrote ``runs/signoff.csv`` from the same database in a run
 of its own (SIGNOFF PASS, 30 checks passed, ``runs/r4/record_run_summary.txt``). That file was committed as 709a4dd, which
 changes no input of any stage, and the clone was moved to it. The third
 command found every stage and view up to date by the content of its inputs,
