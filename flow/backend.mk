@@ -22,14 +22,17 @@ SIGNOFF_STAGE ?= 11_eco
 VIEW_STAGE    ?= $(SIGNOFF_STAGE)
 VIEW_DIR      := $(BUILD_DIR)/views
 VIEW_DB       := $(BUILD_DIR)/$(VIEW_STAGE)
-RUN           ?= unrecorded
 
-VIEW_MODELS := $(addprefix $(VIEW_DIR)/$(DESIGN_TOP), .lef _ss.lib _ff.lib)
+VIEW_MODELS := $(addprefix $(VIEW_DIR)/$(DESIGN_TOP), .lef _ss.lib _ff.lib _shift_ss.lib _shift_ff.lib)
 VIEWS := $(VIEW_MODELS) \
          $(addprefix $(VIEW_DIR)/$(DESIGN_TOP), .gds .v _ss.spef _ff.spef) \
          $(foreach mode,func shift,$(foreach corner,ss ff,$(VIEW_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).sdc)) \
          $(addprefix $(VIEW_DIR)/constraints/,$(notdir $(CONSTRAINTS))) \
          $(VIEW_DIR)/stage_table.rst $(VIEW_DIR)/fanout.txt
+
+# The timing models are written by these as well as flow/views.tcl.
+MODEL_SCRIPTS := flow/timing_model.tcl scripts/port_timing.tcl scripts/model_top.tcl \
+                 scripts/timing_session.tcl constraints/scan_enable.tcl
 
 .PHONY: cts grt route final gds eco views view-check
 
@@ -47,7 +50,7 @@ $(BUILD_DIR)/hash/route.md5: flow/route.tcl flow/common.tcl $(FLOW_COMMON)
 $(BUILD_DIR)/hash/final.md5: flow/final.tcl flow/common.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 $(BUILD_DIR)/hash/gds.md5:   flow/gds.py
 $(BUILD_DIR)/hash/eco.md5:   flow/eco.tcl flow/common.tcl $(FLOW_COMMON) $(CONSTRAINTS)
-$(BUILD_DIR)/hash/views.md5: flow/views.tcl flow/common.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+$(BUILD_DIR)/hash/views.md5: flow/views.tcl flow/common.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(MODEL_SCRIPTS)
 
 # The LEF and Liberty headers name the last commit of the design's inputs, so
 # a commit or an uncommitted change there writes them again.
@@ -97,16 +100,21 @@ $(BUILD_DIR)/%.gds: $(BUILD_DIR)/%.def $(BUILD_DIR)/hash/gds.md5
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-VIEW_RUN := VIEW_STAGE=$(VIEW_STAGE) RUN=$(RUN) $(TIMED) $(OPENROAD_RUN) flow/views.tcl
+VIEW_RUN := VIEW_STAGE=$(VIEW_STAGE) $(TIMED) $(OPENROAD_RUN) flow/views.tcl
 
-# One session a corner for the timing models, and one a mode and corner for
-# the constraints. The abstract comes from the SS session of the models.
-$(VIEW_DIR)/$(DESIGN_TOP)_ss.lib $(VIEW_DIR)/$(DESIGN_TOP).lef &: \
-        $(VIEW_DB).odb $(VIEW_DB).spef $(BUILD_DIR)/hash/views.md5 $(BUILD_DIR)/hash/commit.txt
-	VIEW_CORNER=slow $(VIEW_RUN) > $(BUILD_DIR)/logs/views_ss.log 2>&1 || { tail -30 $(BUILD_DIR)/logs/views_ss.log; rm -f $(VIEW_DIR)/$(DESIGN_TOP)_ss.lib $(VIEW_DIR)/$(DESIGN_TOP).lef; exit 1; }
+# One session a corner and mode for the timing models, one for the abstract,
+# and one a mode and corner for the constraints.
+$(VIEW_DIR)/$(DESIGN_TOP).lef: $(VIEW_DB).odb $(BUILD_DIR)/hash/views.md5 $(BUILD_DIR)/hash/commit.txt
+	VIEW_CORNER=slow $(VIEW_RUN) > $(BUILD_DIR)/logs/views_lef.log 2>&1 || { tail -30 $(BUILD_DIR)/logs/views_lef.log; rm -f $@; exit 1; }
 
-$(VIEW_DIR)/$(DESIGN_TOP)_ff.lib: $(VIEW_DB).odb $(VIEW_DB).spef $(BUILD_DIR)/hash/views.md5 $(BUILD_DIR)/hash/commit.txt
-	VIEW_CORNER=fast $(VIEW_RUN) > $(BUILD_DIR)/logs/views_ff.log 2>&1 || { tail -30 $(BUILD_DIR)/logs/views_ff.log; rm -f $@; exit 1; }
+# corner tag, corner, mode
+MODEL_SPECS := ss:slow:func ff:fast:func shift_ss:slow:shift shift_ff:fast:shift
+
+define model_rule
+$$(VIEW_DIR)/$$(DESIGN_TOP)_$(word 1,$(subst :, ,$(1))).lib: $$(VIEW_DB).odb $$(VIEW_DB).spef $$(BUILD_DIR)/hash/views.md5 $$(BUILD_DIR)/hash/commit.txt
+	VIEW_CORNER=$(word 2,$(subst :, ,$(1))) VIEW_MODEL=$(word 3,$(subst :, ,$(1))) $$(VIEW_RUN) > $$(BUILD_DIR)/logs/views_$(word 1,$(subst :, ,$(1))).log 2>&1 || { tail -30 $$(BUILD_DIR)/logs/views_$(word 1,$(subst :, ,$(1))).log; rm -f $$@; exit 1; }
+endef
+$(foreach spec,$(MODEL_SPECS),$(eval $(call model_rule,$(spec))))
 
 $(VIEW_DIR)/$(DESIGN_TOP)_%_ss.sdc: $(VIEW_DB).odb $(VIEW_DB).spef $(BUILD_DIR)/hash/views.md5 scripts/timing_session.tcl
 	VIEW_CORNER=slow VIEW_MODE=$* $(VIEW_RUN) > $(BUILD_DIR)/logs/views_$*_ss.log 2>&1 || { tail -30 $(BUILD_DIR)/logs/views_$*_ss.log; rm -f $@; exit 1; }
@@ -147,9 +155,7 @@ $(VIEW_DIR)/fanout.txt: $(VIEW_DB).odb scripts/fanout.tcl scripts/distributions.
 # View check
 # ----------------------------------------------------------------------------
 
-# The LEF and both Liberty files as a macro in an empty top, against the
-# sign-off command's timing of the same ports.
-VIEW_CHECK_TIMING ?= build/signoff/shp/timing
-
+# The LEF and every Liberty model as a macro in an empty top, against flat
+# timing of the signed-off stage, every port, both modes and both corners.
 view-check: $(VIEW_MODELS)
-	VIEW_DIR=$(VIEW_DIR) TIMING_DIR=$(VIEW_CHECK_TIMING) $(OPENROAD_RUN) scripts/view_check.tcl
+	VIEW_DIR=$(VIEW_DIR) ODB=$(VIEW_DB).odb SPEF=$(VIEW_DB).spef $(OPENROAD_RUN) scripts/view_check.tcl

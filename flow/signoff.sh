@@ -55,7 +55,7 @@ run reset_x           bash tests/reset/run.sh
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-run view_check        env VIEW_DIR="$build_dir/views" TIMING_DIR=build/signoff/shp/timing $or scripts/view_check.tcl
+run view_check        env VIEW_DIR="$build_dir/views" ODB="$odb" SPEF="$spef" $or scripts/view_check.tcl
 
 echo "signoff: $failed failed"
 [ "$failed" -eq 0 ]

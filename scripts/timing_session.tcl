@@ -2,7 +2,8 @@
 # timing_session.tcl : one corner and mode of a layout in OpenSTA
 # ----------------------------------------------------------------------------
 
-# Sourced with odb, corner (SS, FF or TT) and mode (func or shift) set. Sets
+# Sourced with odb, corner (SS, FF or TT) and mode (func or shift) set, and
+# SDC_EXTRA naming files that follow the mode's constraints where needed. Sets
 # parasitics_note and clock_note to what the parasitics and clocks are, and
 # gives clock_arrival_ps.
 
@@ -129,6 +130,14 @@ foreach port {core_clk fab_clk} {
 }
 
 source $sdc
+if {[info exists ::env(SDC_EXTRA)]} {
+    foreach extra $::env(SDC_EXTRA) {
+        if {![file isfile $extra]} {
+            error "no constraints $extra"
+        }
+        source $extra
+    }
+}
 if {$::clock_tree_built} {
     foreach clock [all_clocks] {
         set_propagated_clock $clock
