@@ -134,8 +134,8 @@ proc delays_at_edge {delays} {
 # Slack by port
 # ----------------------------------------------------------------------------
 
-# Worst setup and hold slack of the paths that start or end at each port,
-# {port {setup SLACK hold SLACK}}, with no entry where no path is timed.
+# Worst setup and hold path of each port, {port {setup {SLACK START END}
+# hold {...}}}, with no entry where no path is timed.
 proc port_slacks {ports} {
     set result [dict create]
     foreach port $ports {
@@ -144,7 +144,8 @@ proc port_slacks {ports} {
         foreach {check delay} {setup max hold min} {
             set path [lindex [find_timing_paths $side $object -path_delay $delay] 0]
             if {$path ne ""} {
-                dict set result $port $check [sta::time_sta_ui [$path slack]]
+                dict set result $port $check [list [sta::time_sta_ui [$path slack]] \
+                    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
             }
         }
     }

@@ -97,8 +97,8 @@ if {[info exists ::env(VIEW_CHECK_FLAT)]} {
     close $stream
     set stream [open $prefix.flat.tsv w]
     dict for {port checks} [port_slacks [lmap port [signal_ports] {lindex $port 0}]] {
-        dict for {check slack} $checks {
-            puts $stream [join [list slack $port $check $slack] \t]
+        dict for {check path} $checks {
+            puts $stream [join [concat [list slack $port $check] $path] \t]
         }
     }
     close $stream
@@ -257,6 +257,19 @@ proc read_slacks {file} {
     return $slacks
 }
 
+proc read_points {file} {
+    set points [dict create]
+    set stream [open $file]
+    while {[gets $stream line] >= 0} {
+        set fields [split $line \t]
+        if {[lindex $fields 0] eq "slack"} {
+            dict set points [lindex $fields 1] [lindex $fields 2] [lrange $fields 4 5]
+        }
+    }
+    close $stream
+    return $points
+}
+
 proc median {values} {
     set values [lsort -real $values]
     set count [llength $values]
@@ -286,6 +299,12 @@ foreach pin $pins {
 puts "clock pins [lsort $clock_ports], held to the slew limits of the models"
 set rows {}
 set untimed [dict create]
+set through_macro [dict create]
+set macro_names {}
+foreach {instance column edge face} $macro_places {
+    lappend macro_names [string map {. \\.} $instance]
+}
+set macro_pattern "(^| )([join $macro_names |])/"
 dict for {mode files} $model_files {
     dict for {corner file} $files {
         set prefix $work_dir/${mode}_$corner
@@ -326,6 +345,7 @@ dict for {mode files} $model_files {
 
         set top [read_slacks $prefix.top.tsv]
         set flat [read_slacks $prefix.flat.tsv]
+        set flat_points [read_points $prefix.flat.tsv]
         set stream [open $prefix.top.tsv]
         while {[gets $stream line] >= 0} {
             set fields [split $line \t]
@@ -357,6 +377,10 @@ dict for {mode files} $model_files {
                 }
                 set model_slack [dict get $top $port $check]
                 set flat_slack [dict get $flat $port $check]
+                if {[dict exists $flat_points $port $check] &&
+                    [regexp $macro_pattern [join [dict get $flat_points $port $check] " "]]} {
+                    dict lappend through_macro "$mode $corner" "$port $check"
+                }
                 set pessimism [expr {$flat_slack - $model_slack}]
                 lappend rows [list $mode $corner $edge $check $port $model_slack $flat_slack $pessimism]
                 if {$pessimism < -$tolerance_ps} {
@@ -396,6 +420,8 @@ foreach row $rows {
 }
 close $stream
 puts "compared [llength $rows] port checks, each within $tolerance_ps ps or worse in the model; every row in $work_dir/ports.tsv"
+puts ""
+puts "Worst port paths that start or end at an SRAM, timed by its typical view: [expr {[dict size $through_macro] ? $through_macro : "none"}]"
 puts ""
 puts "Port checks with no path in the flat layout and none in the model"
 dict for {key entries} $untimed {
