@@ -14,7 +14,10 @@ AHB-Lite on a 400 MHz fabric clock. The ports and registers are specified in
 
 Figures marked "run r4" come from the signed-off database of run r4 (stage
 ``11_eco``), the release run of version 1.0, and from its sign-off reports
-and project scripts.
+and project scripts. Release 1.0.1 keeps that layout. Figures of its timing
+models and view check are marked "models 1.0.1" and come from the views of
+design commit a61b657, built from the run r4 database and checked against it
+(``runs/r5_timing_models.rst``).
 
 2. Outline, pins and keep-out
 =============================
@@ -126,20 +129,24 @@ Sign-off drove each clock port with a ``BUFx2_ASAP7_75t_L``. The chip's driver
 must give a slew at the pin no larger than that buffer does. The insertion
 delay of each tree and the slews are given in the following table (run r4).
 Arrivals count from the port with that driver, as ``scripts/clock_tree.tcl``
-measures them on the database, and span the flops of the clock. The Liberty
-views carry the tree's delay without the driver, as ``min_clock_tree_path`` and
-``max_clock_tree_path`` on the clock pin.
+measures them on the database, and span the flops of the clock. The timing
+models count from the clock pin instead (section 8.3). Their
+``min_clock_tree_path`` and ``max_clock_tree_path`` give the earliest early
+and the latest late arrival at a register or SRAM, with the sign-off derates,
+less the arrival that the driver gives at the pin.
 
 ======================================  ===================  ===================  ===================  ===================
 Figure                                  ``core_clk``, SS     ``core_clk``, FF     ``fab_clk``, SS      ``fab_clk``, FF
 ======================================  ===================  ===================  ===================  ===================
 insertion at flops, min to max          280.8 to 363.4 ps    163.0 to 222.6 ps    149.1 to 172.7 ps    85.2 to 105.4 ps
 insertion at flops, mean                313.5 ps             184.4 ps             156.1 ps             91.5 ps
-Liberty clock tree path, rise           227.6 to 318.0 ps    142.9 to 207.1 ps    109.5 to 140.4 ps    70.3 to 94.4 ps
+Liberty clock tree path, rise [1]       224.7 to 347.7 ps    134.7 to 218.1 ps    112.5 to 157.6 ps    67.1 to 99.6 ps
 slew at the pin, ``BUFx2`` driver       85.3 ps              40.9 ps              61.2 ps              29.2 ps
 pin capacitance (Liberty)               14.08 fF             14.54 fF             9.88 fF              10.11 fF
 worst slew on the tree                  126.5 ps             113.8 ps             73.8 ps              57.5 ps
 ======================================  ===================  ===================  ===================  ===================
+
+[1] Models 1.0.1, ``func`` and ``shift`` alike.
 
 The worst slew at a register clock pin is 22.8 ps at the typical corner
 (run r4, sign-off ``clocks`` check), against the sign-off limit of 60 ps. The six
@@ -247,21 +254,34 @@ clocks run at 100 MHz, and both resets are held at 1. ``scan_mode`` makes each
 reset synchronizer pass its raw reset pin, so the resets are controlled from
 the pins in test. In ``func`` both ``scan_en`` and ``scan_mode`` must be 0.
 
+The chip times scan with the models of ``shift`` (section 8.2). They give each
+``scan_in`` setup and hold arcs and each ``scan_out`` clock-to-output arcs
+against the clock of its chain, and ``scan_en`` setup and hold arcs against
+both clocks, since it reaches every scan flop and clock gate of both domains.
+Sign-off itself holds ``scan_en`` at 1 in ``shift``, so the timing of
+``scan_en`` in the models comes from the same layout and constraints with
+that case value taken off, not from the sign-off command.
+
 8. Hand-off views
 =================
+
+8.1 Views
+---------
 
 ``make views`` builds the views into ``build/shp/views`` from the signed-off
 stage (``SIGNOFF_STAGE``, ``11_eco``), every one from that database, and
 ``make signoff`` builds them before it signs off. The views are given in the
-following table. Those in the table were built from the run r4 database.
+following table.
 
 =================================  ====================================================================  ===========================================
 View                               Contents                                                              Generator
 =================================  ====================================================================  ===========================================
 ``shp_top.gds``                    layout of the signed-off stage                                        ``flow/gds.py`` (KLayout)
 ``shp_top.lef``                    outline, signal pins, supply pins on M9, M1 to M8 obstructed          ``flow/views.tcl``, ``write_abstract_lef``
-``shp_top_ss.lib``                 timing model at SS in ``func``                                        ``flow/views.tcl``, ``write_timing_model``
-``shp_top_ff.lib``                 timing model at FF in ``func``                                        ``flow/views.tcl``, ``write_timing_model``
+``shp_top_ss.lib``                 timing model of ``func`` at SS                                        ``flow/views.tcl``, ``flow/timing_model.tcl``
+``shp_top_ff.lib``                 timing model of ``func`` at FF                                        ``flow/views.tcl``, ``flow/timing_model.tcl``
+``shp_top_shift_ss.lib``           timing model of ``shift`` at SS                                       ``flow/views.tcl``, ``flow/timing_model.tcl``
+``shp_top_shift_ff.lib``           timing model of ``shift`` at FF                                       ``flow/views.tcl``, ``flow/timing_model.tcl``
 ``shp_top.v``                      routed netlist without taps and fill                                  ``flow/eco.tcl``, ``write_verilog``
 ``shp_top_ss.spef`` and ``_ff``    parasitics of the routed layout, one extraction for both corners      ``flow/eco.tcl``, ``extract_parasitics``
 ``shp_top_func_ss.sdc`` and so on  constraints of ``func`` and ``shift`` at SS and FF, as signed off     ``flow/views.tcl``, ``write_sdc``
@@ -274,33 +294,179 @@ ASAP7 has one set of extraction rules, so both SPEF files hold the same
 extraction. In the constraint views every port delay is resolved to the
 reference register of its corner (section 5.1).
 
-The LEF and both Liberty files start with a line that names the generator,
-the stage and the last commit of ``rtl``, ``flow`` and ``constraints``. The
-Liberty line also names the run. The two timing models are written in
-sessions of their own, each with one corner loaded, from the ``func``
-constraints with the test ports held and without the drivers, which would
-otherwise be counted into every arc. ``scan_en`` and ``scan_mode`` therefore
-have no arcs in them, and ``shift`` is timed from the netlist with its own
-constraints. ``make view-check`` loads the LEF and each model as a macro in an
-empty top and compares one input and one output of each edge with the
-sign-off timing. Its record for the run r2 database is *Hand-off views of the
-run r2 database*. On the run r4 database it passed at SS and FF, as recorded
-in *Run r4: release 1.0 from a clean checkout* (its output is
-``runs/r4/view_check.txt``).
+The LEF and the four Liberty files are also committed under ``views/``. Each
+starts with a line that names its generator, the stage and the last commit of
+``rtl``, ``flow`` and ``constraints``. Every sign-off run builds them again and
+compares them with the committed copies (the ``rebuilt`` check).
 
-The LEF and both Liberty files are also committed under ``views/``. The
-committed copies were built from the database of run r3, the stage-by-stage
-build of the same design commit (``a00825e``), and equal the views of run r4. Every sign-off run builds the views again and compares them with
-the committed copies (the ``rebuilt`` check).
+8.2 Timing models
+-----------------
+
+The chip times the block with one model for each mode and corner, as given in
+the following table. Each model is read for its own corner only, with
+``read_liberty -corner`` or in a session of that corner.
+
+================  ==========================  ==========================  =====================================================================
+Mode              SS model                    FF model                    Pins held
+================  ==========================  ==========================  =====================================================================
+``func``          ``shp_top_ss.lib``          ``shp_top_ff.lib``          ``scan_en`` = 0, ``scan_mode`` = 0
+``shift``         ``shp_top_shift_ss.lib``    ``shp_top_shift_ff.lib``    ``scan_mode`` = 1, ``core_rst_n`` = 1, ``fab_rst_n`` = 1
+================  ==========================  ==========================  =====================================================================
+
+A held pin has no arc in its mode's model. ``hburst``, ``hprot``,
+``hmastlock`` and ``htrans[0]`` are unread, and ``hresp`` is tied inside the
+block, so none of them has an arc in any model.
+
+The models carry the on-chip variation of sign-off in their arcs. The chip
+must therefore set no derate on the block's instance
+(``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0`` on it), or the
+clock-to-output arcs are derated a second time. Setup and hold arcs are
+constraints, which a ``-cell_delay`` derate does not touch.
+
+Every arc counts from the block's pin, and the chip's timer adds the arrival
+of its own clock and data there. The setup and hold arcs are scalars, found at
+the slew that the sign-off driver gives at each pin. A sharper slew speeds up
+the first gate behind the pin by a few picoseconds, which these arcs do not
+follow, so a pin driven much harder than by a ``BUFx2_ASAP7_75t_L`` needs a
+few picoseconds of hold margin in the chip. The limits of the models are
+given in the following table.
+
+===========================  ====================================================================================
+Limit                        Value
+===========================  ====================================================================================
+``max_transition``, inputs   slew of a ``BUFx2_ASAP7_75t_L`` at the pin's capacitance, rounded up to 0.1 ps
+``max_capacitance``, outputs 4 fF, the sign-off load, on every output with an arc
+===========================  ====================================================================================
+
+A boundary outside these limits was not signed off, and the chip's timer
+flags it. The input limits are given in the following table (models 1.0.1,
+``func`` and ``shift`` alike).
+
+=============================================  ===============  ===============
+Pins                                           SS               FF
+=============================================  ===============  ===============
+``core_clk``                                   85.4 ps          40.9 ps
+``fab_clk``                                    61.3 ps          29.2 ps
+``wr_data``, ``wr_valid``, ``wr_zone``         9.3 to 13.6 ps   4.9 to 6.9 ps
+``cor_data``, ``cor_valid``, ``cor_first``     9.7 to 22.2 ps   5.1 to 10.9 ps
+AHB inputs with arcs                           9.6 to 26.0 ps   5.1 to 13.0 ps
+``core_rst_n``, ``fab_rst_n``                  9.7, 16.9 ps     5.1, 8.8 ps
+``scan_in``, ``scan_en``                       9.7 to 13.4 ps   5.1 to 7.2 ps
+``scan_mode``, held in both modes              184.3 ps         87.0 ps
+=============================================  ===============  ===============
+
+``hready`` has the largest limit of the AHB inputs, because it has the most
+loads. ``scan_mode`` drives the reset bypass and the test enables, and only
+its held value matters.
+
+8.3 Derivation of the models
+----------------------------
+
+``flow/views.tcl`` writes each model in an OpenROAD session of its own mode
+and corner, from the signed-off database and its SPEF, with the mode's
+constraints as sign-off reads them: 5 % derates early and late on cell and net
+delays, a ``BUFx2_ASAP7_75t_L`` at every input and clock pin and 4 fF at every
+output. The port budgets are left out. ``write_timing_model`` gives the pins,
+their capacitance and the load tables, but it drops every derate while it
+runs, and its arcs then read the nominal delay. ``flow/timing_model.tcl``
+therefore gives each arc the derated figure of the worst path through it. For
+that figure every port is launched or captured at the ideal edge of its clock,
+so that the budgets, their reference register and its clock arrival play no
+part.
+
+The arcs count from the pins. In a top that drives the model as sign-off
+drives the block, each pin sees an arrival of its own: the clock pin the
+arrival through the driver into its capacitance, and each input the arrival
+through its driver. These arrivals are measured in an ``sta`` session with the
+model as the tool wrote it (``scripts/model_top.tcl``), with the sign-off
+derates on the top's drivers and none on the block. Each arc is then the
+following, for a rise and a fall of its pin.
+
+======================================  =============================================================================================================
+Arc                                     Value
+======================================  =============================================================================================================
+``setup_rising``, input                 worst late data arrival at a register, less the early clock latency there, plus the register's setup time, less the late arrival at the input pin in the top, plus the early arrival at the clock pin in the top
+``hold_rising``, input                  worst late clock latency at a register, less the early data arrival there, plus the register's hold time, less the late arrival at the clock pin in the top, plus the early arrival at the input pin in the top
+``rising_edge``, output                 worst late arrival at the output with the 4 fF load, less the late arrival at the clock pin in the top
+``combinational_rise`` and ``_fall``    worst early arrival at the output with the 4 fF load, less the early arrival at the clock pin in the top
+``min_clock_tree_path``                 earliest early clock arrival at a register or memory, less the early arrival at the clock pin in the top
+``max_clock_tree_path``                 latest late clock arrival at a register or memory, less the late arrival at the clock pin in the top
+======================================  =============================================================================================================
+
+The latencies and arrivals inside the block carry the derates, and count from
+the clock's ideal edge with the sign-off drivers in front, as sign-off counts
+them. A load table keeps the slope of the tool's table about the top's load,
+derated by 1.05 for the late arc and by 0.95 for the early one.
+
+A Liberty timing group holds one delay table, which the timer uses for late
+and early paths alike, and OpenSTA keeps a single table for two
+``rising_edge`` groups between the same pins. The early clock-to-output delay
+is therefore written as two combinational arcs from the clock pin, positive
+unate for a rising output and negative unate for a falling one. In the chip's
+hold analysis such a path starts at the clock source and passes the block as
+data. In setup analysis the ``rising_edge`` arc is the later one and binds.
+With ideal clocks, before the chip has a tree, OpenSTA takes the clock tree
+path off the clock-to-output arcs.
+
+Sign-off holds ``scan_en`` at 1 in ``shift``, so its timing is never seen
+there. The models of ``shift`` release it (``constraints/scan_enable.tcl``),
+and each domain captures it against its own clock with the shift budget of
+4,000 ps. ``scan_en`` therefore has setup and hold arcs against both clocks,
+and reaches every scan flop and clock gate. The scan inputs and outputs have
+arcs against the clock of their chain.
+
+8.4 View check
+--------------
+
+``make view-check`` (``scripts/view_check.tcl``), the last step of
+``make signoff``, holds the LEF and every model to the signed-off layout. It
+checks that each signal pin of the LEF lies on its edge and layer, that M1 to
+M8 are obstructed over the outline and the supply pins on M9 are free, and
+that the tool reads the LEF without a warning. It then times every model in
+an empty top in ``sta`` and the signed-off database flat in OpenROAD, with its
+SPEF and the same constraints, in ``func`` and ``shift`` at SS and FF. The top
+takes the clocks, uncertainty, exceptions between clocks, drivers, loads and
+derates of the flat session, no derate on the block, and each port delay
+counted from its clock's ideal edge: the budget plus the reference register's
+late arrival for a maximum delay and its early arrival for a minimum one, as
+the timer counts a reference pin. For every signal port the worst setup and
+hold slack of the two are compared. A port passes when the model is never
+better than the flat layout by more than 1 ps. The check also fails on any
+reader warning, on a model or flat session that is missing, on a port that is
+timed on one side only, and on a ``max_transition`` or ``max_capacitance``
+violation in the top with the sign-off drivers and loads.
+
+The result on the models 1.0.1 is given in the following table, against the
+models of release 1.0 (``runs/r5_timing_models.rst``). Pessimism is the flat
+slack less the model's slack, so a negative figure means that the model reads
+better than sign-off.
+
+======  ======  ===========  ======================  =====================================
+Mode    Corner  Port checks  Pessimism, 1.0.1        Pessimism, 1.0
+======  ======  ===========  ======================  =====================================
+func    SS      1,214        0.0 ps at every check   -2.7 to -38.6 ps, at every check
+func    FF      1,214        0.0 ps at every check   -4.0 to -25.8 ps, at every check
+shift   SS      1,212        0.0 ps at every check   no model
+shift   FF      1,212        0.0 ps at every check   no model
+======  ======  ===========  ======================  =====================================
+
+Every port check of the models 1.0.1 equals the flat layout within 0.01 ps,
+so no edge has a pessimism above 20 ps to explain. The models reproduce
+sign-off at its own boundary, because every arc was derived from it. Any
+pessimism that a chip sees comes from its own drivers, loads and derates.
+The check of the 1.0 models shows what was missing in them.
+
+8.5 Estimates
+-------------
 
 The following rest on estimates:
 
 - Paths through an SRAM use its typical-only Liberty view with a 10 % derate.
   This holds for the flat timing with the netlist, SPEF and constraints, and
-  for the stage table rows that start or end at a bank. No port path of the
-  timing models passes through an SRAM.
+  for the stage table rows that start or end at a bank. No worst port path of
+any model starts or ends at an SRAM (models 1.0.1, view check), so no arc of
+the models rests on the SRAM's view.
 - Power and static drop take 4 mW for each SRAM.
-- The timing models carry no on-chip variation. At the ports checked, they
-  showed up to 53.6 ps more slack at SS and 30.8 ps at FF than sign-off, and
-  at most 0.5 ps less (run r4), so the chip should time the block's ports
-  against the budgets of section 5, or apply its derates around the models.
+- The models hold at the sign-off drivers and loads, and at the derates of
+  sign-off. A chip with larger derates, or a slew or load beyond the limits
+  of section 8.2, needs its own margin.

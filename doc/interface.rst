@@ -105,7 +105,9 @@ Port             Dir  Width  Clock       Budget           Meaning
 ``scan_mode``    in   1      core, fab   50 % of period   test mode, 1 in ``shift``. Bypasses the reset synchronizers
 ===============  ===  =====  ==========  ===============  ==========================================
 
-Chains 0 to 6 are on ``core_clk`` and chain 7 on ``fab_clk``.
+Chains 0 to 6 are on ``core_clk`` and chain 7 on ``fab_clk``. In ``shift``
+``scan_en`` reaches the scan flops and clock gates of both domains, and each
+domain captures it against its own clock with the 40 % budget of that mode.
 
 3. Write port
 =============

@@ -36,3 +36,9 @@ holds the figures recorded from r4. The sign-off of r3 failed only ``rebuilt``
 and ``record``, which r4 settled (``r3_closure.rst``). Cell area is that of the standard cells
 without taps, fill and macros (51,164 cells in r0, 56,360 in r1, 55,614 in
 r2, 61,880 in r3, 61,880 in r4).
+
+The timing models of release 1.0.1 were derived on the r4 database in the
+working build, which no flow stage rebuilt, and checked against it at every
+port. That work, with the cause of the 1.0 models' optimism, is recorded in
+``r5_timing_models.rst``. ``views_check.rst`` records the first view check,
+on the r2 database.

@@ -419,7 +419,7 @@ foreach row $rows {
     puts $stream [join [lmap value $row {expr {[string is double -strict $value] ? [format %.2f $value] : $value}}] \t]
 }
 close $stream
-puts "compared [llength $rows] port checks, each within $tolerance_ps ps or worse in the model; every row in $work_dir/ports.tsv"
+puts "compared [llength $rows] port checks, a check passing where the model is worse or within $tolerance_ps ps; every row in $work_dir/ports.tsv"
 puts ""
 puts "Worst port paths that start or end at an SRAM, timed by its typical view: [expr {[dict size $through_macro] ? $through_macro : "none"}]"
 puts ""
