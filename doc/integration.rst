@@ -331,12 +331,12 @@ follow, so a pin driven much harder than by a ``BUFx2_ASAP7_75t_L`` needs a
 few picoseconds of hold margin in the chip. The limits of the models are
 given in the following table.
 
-===========================  ====================================================================================
-Limit                        Value
-===========================  ====================================================================================
-``max_transition``, inputs   slew of a ``BUFx2_ASAP7_75t_L`` at the pin's capacitance, rounded up to 0.1 ps
-``max_capacitance``, outputs 4 fF, the sign-off load, on every output with an arc
-===========================  ====================================================================================
+==============================  ====================================================================================
+Limit                           Value
+==============================  ====================================================================================
+``max_transition``, inputs      slew of a ``BUFx2_ASAP7_75t_L`` at the pin's capacitance, rounded up to 0.1 ps
+``max_capacitance``, outputs    4 fF, the sign-off load, on every output with an arc
+==============================  ====================================================================================
 
 A boundary outside these limits was not signed off, and the chip's timer
 flags it. The input limits are given in the following table (models 1.0.1,
@@ -464,9 +464,9 @@ The following rest on estimates:
 - Paths through an SRAM use its typical-only Liberty view with a 10 % derate.
   This holds for the flat timing with the netlist, SPEF and constraints, and
   for the stage table rows that start or end at a bank. No worst port path of
-any model starts or ends at an SRAM (models 1.0.1, view check), so no arc of
-the models rests on the SRAM's view.
+  any model starts or ends at an SRAM (models 1.0.1, view check), so no arc
+  of the models rests on the SRAM's view.
 - Power and static drop take 4 mW for each SRAM.
-- The models hold at the sign-off drivers and loads, and at the derates of
-  sign-off. A chip with larger derates, or a slew or load beyond the limits
-  of section 8.2, needs its own margin.
+- The models equal sign-off at its drivers, loads and derates. A chip with
+  larger derates, a much sharper slew at an input, or a slew or load beyond
+  the limits of section 8.2, needs its own margin.
