@@ -20,6 +20,8 @@ r3b    10_final    +38.7 [2]     0           +4.1 [2]   0         0 [3]      8,2
 r3c    10_final    +12.9 [2]     0           -0.5 [2]   0         0 [3]      7,715 um2   ``r3_closure.rst``
 r3     11_eco      +32.5         0           +3.9       0         0          8,294 um2   ``r3_closure.rst``
 r4     11_eco      +32.5         0           +3.9       0         0          8,294 um2   ``r4_release.rst``
+r5a    11_eco      +32.5         0           +3.9       0         0          8,294 um2   ``r5_release.rst``
+r5     11_eco      +32.5         0           +3.9       0         0          8,294 um2   ``r5_release.rst``
 =====  ==========  ============  ==========  =========  ========  =========  ==========  ==========================
 
 [1] With ideal clocks, before the clock tree.
@@ -36,6 +38,12 @@ holds the figures recorded from r4. The sign-off of r3 failed only ``rebuilt``
 and ``record``, which r4 settled (``r3_closure.rst``). Cell area is that of the standard cells
 without taps, fill and macros (51,164 cells in r0, 56,360 in r1, 55,614 in
 r2, 61,880 in r3, 61,880 in r4).
+
+Runs r5a and r5 are release runs of 1.0.1, each one ``make signoff`` in a
+clean checkout of commit 09277db. Both rebuilt every checkpoint equal to
+r4's byte for byte and gave SIGNOFF PASS. r5a ran where the sign-off command
+could not find the locked limits to compare, so r5 repeated it with that
+check in, and is the release run.
 
 The timing models of release 1.0.1 were derived on the r4 database in the
 working build, which no flow stage rebuilt, and checked against it at every

@@ -24,10 +24,13 @@ commit. The releases are given in the following table.
 | Release | Commit | Run | Change |
 |---|---|---|---|
 | 1.0 | 709a4dd | r4 (`runs/r4_release.rst`) | first signed-off layout, views and integration notes |
-| 1.0.1 | the commit that `runs/r5_release.rst` names | r5 (`runs/r5_release.rst`) | timing models with sign-off variation, models of `shift`, electrical limits, view check at every port; layout unchanged |
+| 1.0.1 | 09277db | r5 (`runs/r5_release.rst`) | timing models with sign-off variation, models of `shift`, electrical limits, view check at every port; layout unchanged |
 
-Release 1.0.1 keeps the layout of 1.0: every stage up to `11_eco` has the
-same inputs as in run r4. What changed is the timing
+Release 1.0.1 keeps the layout of 1.0. Run r5, one uninterrupted
+`make signoff SIGNOFF_FLAGS=--release` in a clean checkout of 09277db, rebuilt
+every checkpoint up to `11_eco` equal byte for byte to run r4's and gave
+SIGNOFF PASS at level `shp` with the release bars, every project script
+passing. What changed is the timing
 models. Release 1.0 wrote them with OpenSTA's `write_timing_model`, which
 drops every derate while it runs, so they read up to 54 ps more slack than
 sign-off at the ports (`runs/r5_timing_models.rst`). The models now take the
@@ -64,8 +67,9 @@ section 8 of it says which model the chip uses in which mode.
 The targets are the specification's limits (`signoff/shp.limits.toml`,
 locked). Every figure below comes from run r4 (built at commit e35c275,
 released at 709a4dd, design commit a00825e), signed off by `signoff` 1.6d
-(figures in `runs/signoff.csv`). A row that names another
-source says so.
+(figures in `runs/signoff.csv`). Run r5, the release run of 1.0.1 at commit
+09277db, rebuilt the same layout byte for byte and met the same figures. A row
+that names another source says so.
 
 | Target | Limit | Measured (r4) | Met |
 |---|---|---|---|
@@ -91,17 +95,18 @@ source says so.
 
 ## What is closed and what is open
 
-Level `shp` is signed off and released as 1.0: run r4 gave SIGNOFF PASS with
-the release bars, and the project's own scripts passed on the same database.
-Release 1.0.1 changes the hand-off views only. Its release run r5, one
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout, is recorded in
-`runs/r5_release.rst` once it has ended. `signoff/pending` holds no row.
+Level `shp` is signed off and released as 1.0.1: run r5 gave SIGNOFF PASS
+with the release bars in one uninterrupted `make signoff` from a clean
+checkout of 09277db, and the project's own scripts passed on the same
+database, the view check at every port among them (`runs/r5_release.rst`).
+`signoff/pending` holds no row.
 
 Closed: specification and interface documents, reference model, RTL,
 self-checking bench, constraints by mode, the flow to GDS with a scripted ECO
 round, hand-off views and integration notes, the setup margin of the
 branch-cost stage (goal +20 ps, `runs/r3_closure.rst`), timing models of both
-modes that reproduce sign-off at every port (`runs/r5_timing_models.rst`).
+modes that reproduce sign-off at every port (`runs/r5_timing_models.rst`),
+and an uninterrupted release run from a clean checkout (run r5).
 
 Open and known weaknesses:
 
