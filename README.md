@@ -18,8 +18,10 @@ column and the east ports.
 
 ## Releases
 
-Every release rebuilds with one `make signoff` from a clean checkout of its
-commit. The releases are given in the following table.
+The releases are given in the following table, each with the run that
+signed it off. Release 1.0 was built at e35c275 and signed off at 709a4dd,
+one commit later, as `runs/r4_release.rst` records. Release 1.0.1 was built
+and signed off by one command at its own commit.
 
 | Release | Commit | Run | Change |
 |---|---|---|---|
@@ -30,8 +32,7 @@ Release 1.0.1 keeps the layout of 1.0. Run r5, one uninterrupted
 `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of 09277db, rebuilt
 every checkpoint up to `11_eco` equal byte for byte to run r4's and gave
 SIGNOFF PASS at level `shp` with the release bars, every project script
-passing. What changed is the timing
-models. Release 1.0 wrote them with OpenSTA's `write_timing_model`, which
+passing. What changed is the timing models. Release 1.0 wrote them with OpenSTA's `write_timing_model`, which
 drops every derate while it runs, so they read up to 54 ps more slack than
 sign-off at the ports (`runs/r5_timing_models.rst`). The models now take the
 derated figure of the worst path through each arc, count every arc from the
