@@ -34,7 +34,7 @@ VIEWS := $(VIEW_MODELS) \
 MODEL_SCRIPTS := flow/timing_model.tcl scripts/port_timing.tcl scripts/model_top.tcl \
                  scripts/timing_session.tcl constraints/scan_enable.tcl
 
-.PHONY: cts grt route final gds eco views view-check
+.PHONY: cts grt route final gds eco views view-check lef-compare
 
 cts:   $(BUILD_DIR)/7_cts.odb
 grt:   $(BUILD_DIR)/8_grt.odb
@@ -159,3 +159,17 @@ $(VIEW_DIR)/fanout.txt: $(VIEW_DB).odb scripts/fanout.tcl scripts/distributions.
 # timing of the signed-off stage, every port, both modes and both corners.
 view-check: $(VIEW_MODELS)
 	VIEW_DIR=$(VIEW_DIR) ODB=$(VIEW_DB).odb SPEF=$(VIEW_DB).spef $(OPENROAD_RUN) scripts/view_check.tcl
+
+# ----------------------------------------------------------------------------
+# Footprint check
+# ----------------------------------------------------------------------------
+
+# Die, outline and every pin of the LEF must stay those of release 1.0.1, so
+# the chip floorplan takes the new abstract unchanged. Obstructions may differ.
+FOOTPRINT_RELEASE ?= 09277db
+FOOTPRINT_LEF     := $(VIEW_DIR)/$(DESIGN_TOP)_1.0.1.lef
+
+lef-compare: $(VIEW_DIR)/$(DESIGN_TOP).lef
+	@mkdir -p $(VIEW_DIR)
+	git show $(FOOTPRINT_RELEASE):views/$(DESIGN_TOP).lef > $(FOOTPRINT_LEF) || { rm -f $(FOOTPRINT_LEF); exit 1; }
+	python3 scripts/lef_compare.py $(FOOTPRINT_LEF) $(VIEW_DIR)/$(DESIGN_TOP).lef
