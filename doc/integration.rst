@@ -150,7 +150,8 @@ worst slew on the tree                  126.5 ps             113.8 ps           
 
 The worst slew at a register clock pin is 22.8 ps at the typical corner
 (run r4, sign-off ``clocks`` check), against the sign-off limit of 60 ps. The six
-SRAMs are on the ``core_clk`` tree and ungated.
+SRAMs are on the ``core_clk`` tree, each behind a clock gate enabled by its chip
+enable.
 
 5. Port budgets and latency
 ===========================

@@ -190,7 +190,11 @@ Bit q of a lane's decisions belongs to state q. Data bank bits above
 
 The kit's behavioural model of the macro ORs a write into the old word.
 Simulation therefore uses the project's own model, which stores the written
-word and returns X after a cycle with ``ce_in`` low.
+word and returns X after a clock edge with ``ce_in`` low.
+
+Each wrapper gates the macro's clock with its chip enable (section 10), so
+the macro sees no edge while it is idle and its read data then holds. No
+reader uses the read data after an idle cycle, so the gate changes no port.
 
 5.2 Schedule
 ------------
@@ -361,7 +365,7 @@ typical view only. Setup is judged at SS, and hold at SS and FF. Every signal
 that crosses between the clocks enters the other domain through a
 ``shp_sync`` or is the data of a holding register that is stable while it is
 captured. Each such path is bounded by a maximum delay of 1.0 ns without a hold
-check. SRAM clocks are never gated.
+check. Each SRAM clock is gated with the SRAM's chip enable.
 
 8. Resets
 =========
@@ -497,6 +501,13 @@ traceback and east output  T + 518 to T + 775      ``shp_data`` loads 0 after be
 The fill gate is open while ``wr_ready`` is 1 or a fill write is due, the read
 gate while any read-side stage holds a valid beat, and the shadow gate for a
 shadow load or while the fabric reset is seen in the core.
+
+Each SRAM wrapper has a gate of its own, enabled by the chip enable that
+drives ``ce_in``. The macro's clock pin draws 1.345 pJ at every edge in the
+Liberty view, whether ``ce_in`` is high or not, and the data banks are enabled
+in 60 % of the cycles of the bench workload and the survivor banks in 80 %.
+The gate needs no reset term, because the macros hold no state that a reset
+must clear.
 
 11. Floorplan and clocking
 ==========================

@@ -4,6 +4,7 @@
 
 module shp_sram_256x128 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         chip_enable,
   input  logic         write_enable,
   input  logic [7:0]   address,
@@ -11,12 +12,24 @@ module shp_sram_256x128 (
   output logic [127:0] read_data
 );
 
+  logic macro_clk;
+
+  // The macro's clock pin draws its energy at every edge, whatever ce_in is,
+  // so the clock is gated with the chip enable. The read data then holds
+  // after an idle cycle instead of becoming undefined, which no reader uses.
+  shp_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (chip_enable),
+    .scan_en   (scan_en),
+    .gated_clk (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
     .rd_out  (read_data),
     .addr_in (address),
     .we_in   (write_enable),
     .wd_in   (write_data),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (chip_enable)
   );
 

@@ -318,6 +318,7 @@ module shp_top #(
 
   shp_sram_256x128 u_data0 (
     .clk          (core_clk),
+    .scan_en      (scan_en),
     .chip_enable  (data_chip_enable[0]),
     .write_enable (data_write_enable[0]),
     .address      (data_address[0]),
@@ -327,6 +328,7 @@ module shp_top #(
 
   shp_sram_256x128 u_data1 (
     .clk          (core_clk),
+    .scan_en      (scan_en),
     .chip_enable  (data_chip_enable[1]),
     .write_enable (data_write_enable[1]),
     .address      (data_address[1]),
@@ -336,6 +338,7 @@ module shp_top #(
 
   shp_sram_256x128 u_data2 (
     .clk          (core_clk),
+    .scan_en      (scan_en),
     .chip_enable  (data_chip_enable[2]),
     .write_enable (data_write_enable[2]),
     .address      (data_address[2]),
@@ -345,6 +348,7 @@ module shp_top #(
 
   shp_sram_256x128 u_data3 (
     .clk          (core_clk),
+    .scan_en      (scan_en),
     .chip_enable  (data_chip_enable[3]),
     .write_enable (data_write_enable[3]),
     .address      (data_address[3]),
@@ -358,6 +362,7 @@ module shp_top #(
 
   shp_sram_256x128 u_surv0 (
     .clk          (core_clk),
+    .scan_en      (scan_en),
     .chip_enable  (surv_chip_enable[0]),
     .write_enable (surv_write_enable[0]),
     .address      (surv_address[0]),
@@ -367,6 +372,7 @@ module shp_top #(
 
   shp_sram_256x128 u_surv1 (
     .clk          (core_clk),
+    .scan_en      (scan_en),
     .chip_enable  (surv_chip_enable[1]),
     .write_enable (surv_write_enable[1]),
     .address      (surv_address[1]),
