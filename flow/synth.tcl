@@ -77,7 +77,17 @@ puts $constraint_file "set_load $synth_load_ff"
 close $constraint_file
 
 # Delay-oriented mapping with sizing, as the area script of the platform does.
+# The cones of the critical registers are mapped first with a tighter target,
+# so that the rest keeps the area of the full-period target.
 set abc_script "+strash;dch;map,{D},-B,0.9;topo;stime,-c;buffer,-c;upsize,{D},-c;dnsize,{D},-c"
+set fast_registers {}
+foreach pattern $synth_fast_registers {
+    lappend fast_registers c:$pattern
+}
+select -set fast_cone {*}$fast_registers %ci1 %cie*
+tee -o $report_dir/1_synth_fast_cone.txt select -count @fast_cone t:\$_*_ %i
+abc -script $abc_script -D $synth_fast_delay_ps -constr $abc_constraints \
+    {*}$liberty_args {*}$dont_use_args @fast_cone
 abc -script $abc_script -D $synth_delay_ps -constr $abc_constraints \
     {*}$liberty_args {*}$dont_use_args
 
