@@ -64,7 +64,7 @@ $(BUILD_DIR)/hash/%.md5: FORCE
 
 $(BUILD_DIR)/hash/synth.md5:     flow/synth.tcl $(FLOW_COMMON) $(RTL_FILES)
 $(BUILD_DIR)/hash/scan.md5:      flow/scan_swap.tcl flow/common.tcl $(FLOW_COMMON)
-$(BUILD_DIR)/hash/floorplan.md5: flow/floorplan.tcl flow/common.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+$(BUILD_DIR)/hash/floorplan.md5: flow/floorplan.tcl flow/pins.tcl flow/common.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 $(BUILD_DIR)/hash/pdn.md5:       flow/pdn.tcl flow/common.tcl $(FLOW_COMMON)
 $(BUILD_DIR)/hash/gpl.md5:       flow/global_place.tcl flow/common.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 $(BUILD_DIR)/hash/place.md5:     flow/detail_place.tcl flow/common.tcl $(FLOW_COMMON) $(CONSTRAINTS)

@@ -112,6 +112,79 @@ proc check_constraints {} {
     }
 }
 
+# Registers that a functional port reaches or that reach an output, as
+# sign-off's port skew counts them. Scan pins and the test ports are left out.
+proc port_registers {} {
+    set test_ports [get_ports {scan_en scan_mode}]
+    set functional_inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {[get_full_name $port] ni {scan_en scan_mode}} {
+            lappend functional_inputs $port
+        }
+    }
+    set_case_analysis 0 $test_ports
+    set registers [dict create]
+    foreach pin [concat \
+            [get_fanout -from $functional_inputs -endpoints_only -flat -trace_arcs enabled] \
+            [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs enabled]] {
+        if {[get_property $pin is_port] || [get_property $pin lib_pin_name] in {SI SE}} {
+            continue
+        }
+        dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+    unset_case_analysis $test_ports
+    return $registers
+}
+
+# Port-register arrivals at SS against the mean register of each clock, as
+# sign-off measures port skew. Returns {clock {clock_pin arrival_ps} ...} and
+# writes the registers furthest from the mean to the file.
+proc port_skew_report {file registers} {
+    set stream [open $file w]
+    puts $stream [format "%-10s %8s %10s %10s %12s  %s" clock count "mean ps" "skew ps" "bound ps" "furthest register"]
+    set arrivals [dict create]
+    foreach clock [all_clocks] {
+        set clock_name [get_name $clock]
+        lassign [::clock_arrival::measure $clock_name] name pins means
+        if {![dict exists $means slow]} {
+            close $stream
+            error "port_skew_report: $clock_name has no propagated arrival at SS"
+        }
+        set mean_ps  [expr {[dict get $means slow] * 1e12}]
+        set worst    0.0
+        set furthest ""
+        set count    0
+        dict for {pin corners} $pins {
+            set inst [get_full_name [get_cells -of_objects $pin]]
+            if {![dict exists $registers $inst]} {
+                continue
+            }
+            set arrival_ps [expr {[dict get $corners slow] * 1e12}]
+            dict set arrivals $clock_name $pin $arrival_ps
+            incr count
+            if {abs($arrival_ps - $mean_ps) > $worst} {
+                set worst    [expr {abs($arrival_ps - $mean_ps)}]
+                set furthest [format "%s at %.1f ps" $inst $arrival_ps]
+            }
+        }
+        puts $stream [format "%-10s %8d %10.1f %10.1f %12.1f  %s" $clock_name $count $mean_ps $worst \
+            [expr {0.05 * [get_property $clock period]}] $furthest]
+    }
+    close $stream
+    return $arrivals
+}
+
+# Hold repair may use the kit's two smaller delay cells, which the xp pattern
+# bars elsewhere. One replaces two or three buffers on a short path. The
+# larger ones take over 110 ps each at SS and break setup on port inputs.
+proc repair_hold {margin_ps} {
+    global max_utilization
+    set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R}]
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $margin_ps -max_utilization $max_utilization
+    set_dont_use $delay_cells
+}
+
 # ----------------------------------------------------------------------------
 # Database queries
 # ----------------------------------------------------------------------------
@@ -134,6 +207,23 @@ proc utilization {} {
         set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
     }
     return [expr {$cell_area / $core_area}]
+}
+
+# Standard cells and their area, taps and fill apart
+proc cell_summary {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set count 0
+    set area  0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[is_physical_only $master] || [$master isBlock]} {
+            continue
+        }
+        incr count
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    }
+    return [format "standard cells %d, area %.1f um2" $count $area]
 }
 
 proc threshold_counts {} {
@@ -229,51 +319,4 @@ proc macro_columns {core_width macro_width} {
     set data_east [expr {$band_west + $macro_width + $band_channel}]
     set survivor  [expr {$core_width - $band_east - $macro_width}]
     return [dict create data_west $band_west data_east $data_east survivor $survivor]
-}
-
-# Die x span, in um, of the band between the east data column and the
-# survivor column, where the ACS lanes sit.
-proc acs_band {} {
-    global macro_master
-    set block  [ord::get_db_block]
-    set dbu    [$block getDbUnitsPerMicron]
-    set core   [$block getCoreArea]
-    set master [[ord::get_db] findMaster $macro_master]
-    set width  [expr {double([$master getWidth]) / $dbu}]
-    set origin [expr {double([$core xMin]) / $dbu}]
-    set columns [macro_columns [expr {double([$core dx]) / $dbu}] $width]
-    return [list [expr {$origin + [dict get $columns data_east] + $width}] \
-                 [expr {$origin + [dict get $columns survivor]}]]
-}
-
-# Edge and span of every port, as pin_sides gives them.
-proc constrain_pins {} {
-    global pin_sides
-    set edges  {west left east right north top south bottom}
-    set groups [dict create]
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        if {[$bterm getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set name  [$bterm getName]
-        set found 0
-        foreach {pattern edge span} $pin_sides {
-            if {[string match $pattern $name]} {
-                dict lappend groups [list $edge $span] $name
-                set found 1
-                break
-            }
-        }
-        if {!$found} {
-            error "port $name has no edge in pin_sides"
-        }
-    }
-    dict for {key names} $groups {
-        lassign $key edge span
-        if {$span eq "acs"} {
-            set span [acs_band]
-        }
-        set interval [expr {[llength $span] ? [format "%.3f-%.3f" {*}$span] : "*"}]
-        set_io_pin_constraint -pin_names $names -region [dict get $edges $edge]:$interval
-    }
 }

@@ -20,16 +20,21 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 
 # The tree builder gives macros a tree of their own, clocked well apart from
-# the registers. The SRAM clock pins leave the net here and are hung on the
-# register tree once it is built.
+# the registers. Each SRAM's clock gate leaves the clock net here and is hung
+# on the register tree once it is built.
 set sram_clocks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $macro_master} {
         continue
     }
-    set pin [$inst findITerm clk]
-    lappend sram_clocks [list $pin [[$pin getNet] getName]]
-    $pin disconnect
+    set pin  [$inst findITerm clk]
+    set gate [[[$pin getNet] getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        error "[$inst getName]: clock pin not driven by a clock gate"
+    }
+    set gate_clock [$gate findITerm CLK]
+    lappend sram_clocks [list $pin $gate [[$gate_clock getNet] getName]]
+    $gate_clock disconnect
 }
 
 # ----------------------------------------------------------------------------
@@ -158,12 +163,12 @@ proc pin_arrivals {pin} {
     return [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin] vertices] 0] rise]
 }
 
-# Each SRAM gets a buffer of its own beside the pin, because the 25 fF pin on
-# a shared leaf would slow that leaf by some 40 ps. The candidate feeds are the
-# tree nets from the nearest register leaf up to the root.
+# Each SRAM gets a buffer of its own beside the pin behind its clock gate,
+# because the 25 fF pin would slow the gate's output. The candidate feeds of
+# the gate are the tree nets from the nearest register leaf up to the root.
 set sram_buffers {}
 foreach entry $sram_clocks {
-    lassign $entry pin root
+    lassign $entry pin gate root
     set macro [[$pin getInst] getName]
     lassign [$pin getAvgXY] found pin_x pin_y
 
@@ -201,7 +206,8 @@ foreach entry $sram_clocks {
         set buffer_x [expr {double([$box xMax]) / $dbu + $macro_halo_x + 1.0}]
     }
     set name [regsub {_u_macro$} [regsub -all {\W+} $macro _] ""]
-    $pin connect [$block findNet [lindex $feeds 0]]
+    [$gate findITerm CLK] connect [$block findNet [lindex $feeds 0]]
+    $gate setLocation [expr {round($buffer_x * $dbu)}] $pin_y
     insert_buffer \
         -buffer_cell $clock_buffer \
         -load_pins   [list $macro/clk] \
@@ -209,35 +215,37 @@ foreach entry $sram_clocks {
         -buffer_name clkbuf_sram_$name \
         -net_name    clknet_sram_$name
     set buffer [[[$pin getNet] getFirstOutput] getInst]
-    lappend sram_buffers [list $macro [$buffer getName] $root $feeds]
+    lappend sram_buffers [list $macro [$gate getName] $root $feeds]
 }
 
 # ----------------------------------------------------------------------------
-# Port budgets from the built tree
+# Propagated clocks
 # ----------------------------------------------------------------------------
 
+# The port budgets follow the mean register arrival, so they are read only
+# once the edits to the tree below are done.
 set ::clock_tree_built 1
-read_constraints
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # SRAM clock level
 # ----------------------------------------------------------------------------
 
-# Each SRAM buffer moves up the tree until the SRAM is clocked no later than
-# the mean register at SS. An early SRAM clock shortens the read path into the
-# bank channel and eases the 50 ps hold of the SRAM inputs; the write side has
-# slack to spare.
+# Each SRAM clock gate moves up the tree until the SRAM is clocked no later
+# than the mean register at SS. An early SRAM clock shortens the read path into
+# the bank channel and eases the 50 ps hold of the SRAM inputs; the write side
+# has slack to spare.
 set sram_report [open $report_dir/7_cts_sram_clocks.txt w]
 puts $sram_report [format "%-18s %-40s %10s %10s" macro feed "arrival" "registers"]
 foreach entry $sram_buffers {
-    lassign $entry macro buffer root feeds
+    lassign $entry macro gate root feeds
     set clock [lindex [dict keys [pin_arrivals $macro/clk]] 0]
     set mean  [mean_register_arrival $clock slow]
-    set input [[$block findInst $buffer] getFirstInput]
+    set input [[$block findInst $gate] findITerm CLK]
     foreach feed $feeds {
-        disconnect_pin [[$input getNet] getName] $buffer/[[$input getMTerm] getName]
-        connect_pin $feed $buffer/[[$input getMTerm] getName]
+        disconnect_pin [[$input getNet] getName] $gate/CLK
+        connect_pin $feed $gate/CLK
         estimate_parasitics -placement
         set arrival [dict get [pin_arrivals $macro/clk] $clock slow]
         if {$arrival <= $mean} {
@@ -250,22 +258,321 @@ foreach entry $sram_buffers {
 close $sram_report
 
 # ----------------------------------------------------------------------------
+# Port registers near the mean
+# ----------------------------------------------------------------------------
+
+# Sign-off holds every register on a port path within 5 % of the period of
+# the mean register arrival. A port register further than 60 % of that from
+# the mean moves to the leaf of its own clock net whose arrival, with the wire
+# to the register, comes nearest the mean. Each leaf takes a few such
+# registers at most, because every load slows the leaf for all its registers.
+set port_share      0.6
+set port_wire_ps_um 0.15
+set port_reach_um   60.0
+set port_leaf_loads 2
+set port_group      4
+
+proc clock_root {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+            return $net
+        }
+        set net [[[$driver getInst] getFirstInput] getNet]
+    }
+}
+
+# The reset synchronizers launch the reset distribution, so they are held
+# near the mean as well.
+set port_list [port_registers]
+set tap_list  $port_list
+foreach pattern $centred_registers {
+    foreach cell [get_cells $pattern] {
+        dict set tap_list [get_full_name $cell] 1
+    }
+}
+set arrivals  [port_skew_report $report_dir/7_cts_port_skew_before.txt $tap_list]
+set moves [open $report_dir/7_cts_port_moves.txt w]
+
+# The tree builder balances the free registers against the gated ones with
+# delay buffers ahead of the free subtree, where most port registers are. While
+# a group of late port registers remains, the delay buffer above the most of
+# them is taken out, up to three. Single late registers move leaf below.
+proc clock_path_buffers {term} {
+    set found {}
+    set net [$term getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+            return $found
+        }
+        lappend found [$driver getInst]
+        set net [[[$driver getInst] getFirstInput] getNet]
+    }
+}
+
+for {set round 0} {$round < 3} {incr round} {
+    set below [dict create]
+    dict for {clock_name registers} $arrivals {
+        set clock    [get_clocks $clock_name]
+        lassign [::clock_arrival::measure $clock_name] name pins means
+        set mean_ps  [expr {[dict get $means slow] * 1e12}]
+        set limit_ps [expr {0.05 * [get_property $clock period] * $port_share}]
+        dict for {pin arrival_ps} $registers {
+            if {$arrival_ps - $mean_ps <= $limit_ps} {
+                continue
+            }
+            foreach buffer [clock_path_buffers [sta::sta_to_db_pin $pin]] {
+                if {[string match delaybuf* [$buffer getName]]} {
+                    dict incr below $buffer
+                }
+            }
+        }
+    }
+    set ranked [lsort -stride 2 -index 1 -integer -decreasing $below]
+    if {![llength $ranked] || [lindex $ranked 1] < $port_group} {
+        break
+    }
+    set buffer [lindex $ranked 0]
+    set input_net  [[$buffer getFirstInput] getNet]
+    set output_net [[$buffer getFirstOutput] getNet]
+    puts $moves [format "%-44s removed, %d late port registers below it" [$buffer getName] [dict get $below $buffer]]
+    foreach term [$output_net getITerms] {
+        if {[$term getIoType] eq "INPUT"} {
+            $term disconnect
+            $term connect $input_net
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+    estimate_parasitics -placement
+    set arrivals [port_skew_report $report_dir/7_cts_port_skew_balanced.txt $tap_list]
+}
+
+dict for {clock_name registers} $arrivals {
+    set clock    [get_clocks $clock_name]
+    lassign [::clock_arrival::measure $clock_name] name pins means
+    set mean_ps  [expr {[dict get $means slow] * 1e12}]
+    set limit_ps [expr {0.05 * [get_property $clock period] * $port_share}]
+
+    # A leaf's arrival is the mean of its registers'
+    set leaf_times [dict create]
+    dict for {pin corners} $pins {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        dict lappend leaf_times [$net getName] [expr {[dict get $corners slow] * 1e12}]
+    }
+
+    set added [dict create]
+    dict for {pin arrival_ps} $registers {
+        if {abs($arrival_ps - $mean_ps) <= $limit_ps} {
+            continue
+        }
+        set inst [get_full_name [get_cells -of_objects $pin]]
+        set term [sta::sta_to_db_pin $pin]
+        lassign [$term getAvgXY] found sink_x sink_y
+        set best ""
+        foreach driver [register_leaf_drivers [clock_root [$term getNet]]] {
+            set leaf [[$driver getNet] getName]
+            if {![dict exists $leaf_times $leaf] ||
+                ([dict exists $added $leaf] && [dict get $added $leaf] >= $port_leaf_loads)} {
+                continue
+            }
+            lassign [$driver getAvgXY] found x y
+            set wire_um [expr {double(abs($sink_x - $x) + abs($sink_y - $y)) / $dbu}]
+            if {$wire_um > $port_reach_um} {
+                continue
+            }
+            set times [dict get $leaf_times $leaf]
+            set estimate_ps [expr {[tcl::mathop::+ {*}$times] / [llength $times] + $wire_um * $port_wire_ps_um}]
+            if {$best eq "" || abs($estimate_ps - $mean_ps) < [lindex $best 0]} {
+                set best [list [expr {abs($estimate_ps - $mean_ps)}] $driver $estimate_ps $wire_um]
+            }
+        }
+        if {$best eq "" || [lindex $best 0] >= abs($arrival_ps - $mean_ps)} {
+            puts $moves [format "%-44s %7.1f ps %-36s" $inst $arrival_ps "no nearer leaf"]
+            continue
+        }
+        lassign $best error driver estimate_ps wire_um
+        $term disconnect
+        $term connect [$driver getNet]
+        dict incr added [[$driver getNet] getName]
+        puts $moves [format "%-44s %7.1f ps %-36s %7.1f ps %8.1f" $inst $arrival_ps \
+            [[$driver getNet] getName] $estimate_ps $wire_um]
+    }
+}
+close $moves
+estimate_parasitics -placement
+port_skew_report $report_dir/7_cts_port_skew.txt $port_list
+
+# ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+
+# A scan link between two leaves of the tree needs hold buffers when the
+# leaves are skewed, and one within a leaf almost never does. Each chain keeps
+# its flops, its first and its last, and is stitched again leaf by leaf, the
+# leaves in the U order of global placement and each leaf's flops by nearest
+# neighbour.
+proc flop_location {inst} {
+    lassign [[$inst findITerm CLK] getAvgXY] found x y
+    return [list $x $y]
+}
+
+proc u_order {entries} {
+    set by_x [lsort -real -index 1 $entries]
+    set half [expr {[llength $by_x] / 2}]
+    set west [lsort -real -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
+    set east [lsort -real -decreasing -index 2 [lrange $by_x $half end]]
+    return [concat $west $east]
+}
+
+set chain_file $build_dir/scan_chains.txt
+set stream [open $chain_file]
+set chain_text [read $stream]
+close $stream
+set chains {}
+foreach line [split $chain_text "\n"] {
+    if {[regexp {^chain (\d+) (\S+) (\S+) (\S+)$} $line -> number clock scan_in scan_out]} {
+        lappend chains [list $number $clock $scan_in $scan_out {}]
+    } elseif {[regexp {^  (\S+)$} $line -> name]} {
+        set chain [lindex $chains end]
+        lset chains end 4 [concat [lindex $chain 4] [list $name]]
+    } elseif {[string trim $line] ne ""} {
+        error "$chain_file: unread line: $line"
+    }
+}
+
+set links_before 0
+set links_after  0
+set stream [open $chain_file.new w]
+set report [open $report_dir/7_cts_scan_chains.txt w]
+foreach chain $chains {
+    lassign $chain number clock scan_in scan_out names
+    set flops {}
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "scan flop $name is not in the database"
+        }
+        lappend flops $inst
+    }
+    for {set index 1} {$index < [llength $flops]} {incr index} {
+        if {[[[lindex $flops $index] findITerm CLK] getNet] ne [[[lindex $flops [expr {$index - 1}]] findITerm CLK] getNet]} {
+            incr links_before
+        }
+    }
+
+    # Leaf groups between the fixed first and last flop
+    set first  [lindex $flops 0]
+    set last   [lindex $flops end]
+    set groups [dict create]
+    foreach inst [lrange $flops 1 end-1] {
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set centres {}
+    dict for {leaf members} $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach inst $members {
+            lassign [flop_location $inst] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        lappend centres [list $leaf [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    }
+    set order [list $first]
+    foreach centre [u_order $centres] {
+        set members [dict get $groups [lindex $centre 0]]
+        while {[llength $members]} {
+            lassign [flop_location [lindex $order end]] from_x from_y
+            set nearest 0
+            set nearest_distance 1e30
+            for {set index 0} {$index < [llength $members]} {incr index} {
+                lassign [flop_location [lindex $members $index]] x y
+                set distance [expr {abs($x - $from_x) + abs($y - $from_y)}]
+                if {$distance < $nearest_distance} {
+                    set nearest $index
+                    set nearest_distance $distance
+                }
+            }
+            lappend order [lindex $members $nearest]
+            set members [lreplace $members $nearest $nearest]
+        }
+    }
+    lappend order $last
+
+    # Stitch again: each SI from the QN of the flop before it
+    for {set index 1} {$index < [llength $order]} {incr index} {
+        set scan_input [[lindex $order $index] findITerm SI]
+        set source_net [[[lindex $order [expr {$index - 1}]] findITerm QN] getNet]
+        if {[$scan_input getNet] ne $source_net} {
+            $scan_input disconnect
+            $scan_input connect $source_net
+        }
+        if {[[[lindex $order $index] findITerm CLK] getNet] ne [[[lindex $order [expr {$index - 1}]] findITerm CLK] getNet]} {
+            incr links_after
+        }
+    }
+
+    puts $stream "chain $number $clock $scan_in $scan_out"
+    foreach inst $order {
+        puts $stream "  [$inst getName]"
+    }
+    puts $report [format "chain %d  %-8s %6d flops  %5d leaves" $number $clock [llength $order] [dict size $groups]]
+}
+close $stream
+file rename -force $chain_file.new $chain_file
+
+# Buffers left without loads once their scan links moved away
+set removed 0
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [string match clkbuf* [$inst getName]]} {
+            continue
+        }
+        set output [$inst getFirstOutput]
+        set net    [$output getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+            continue
+        }
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+        incr removed
+        set found 1
+    }
+}
+puts $report [format "links between leaves %d before, %d after; %d unloaded buffers removed" \
+    $links_before $links_after $removed]
+close $report
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Port budgets from the built tree
+# ----------------------------------------------------------------------------
+
+read_constraints
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 
 # Setup is repaired in functional operation, with scan_en and scan_mode held
 # at 0 as sign-off's func mode holds them, because no mode times the shift
-# paths at 1 GHz. Hold is repaired with the test ports free, so that the shift
-# paths get their buffers too. The placement estimates of the tree are too
-# rough for a hold margin, which the global-route stage adds.
-set test_ports     [get_ports {scan_en scan_mode}]
-set hold_margin_ps 0
+# paths at 1 GHz. Hold is left to the global-route stage. The placement
+# estimates of the tree put the free and the gated subtrees up to 40 ps apart
+# from where global route puts them, and hold buffers on the port inputs,
+# which have little setup slack, came out 45 ps over what was needed.
+set test_ports [get_ports {scan_en scan_mode}]
 
 set_case_analysis 0 $test_ports
 report_timing_summary 7_cts_before_repair
 repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $max_utilization
 unset_case_analysis $test_ports
-repair_timing -hold  -hold_margin  $hold_margin_ps  -max_utilization $max_utilization
 
 detailed_placement
 check_placement -verbose
@@ -309,6 +616,7 @@ dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     }
 }
 puts $summary [format "\nutilization %.1f%%" [expr {100.0 * [utilization]}]]
+puts $summary [cell_summary]
 close $summary
 report_clock_skew > $report_dir/7_cts_skew.txt
 report_cts -out_file $report_dir/7_cts_tree.txt

@@ -20,7 +20,9 @@ foreach {cell pin} [concat $synth_tie_low $synth_tie_high] {
     repair_tie_fanout -separation $tie_separation [get_name [get_property $lib_cell library]]/$cell/$pin
 }
 
-repair_design -max_utilization $max_utilization -buffer_gain $buffer_gain
+# No gain buffering, which buffers every heavily loaded net whatever its slack.
+# Setup repair buffers the critical ones.
+repair_design -max_utilization $max_utilization
 
 detailed_placement
 check_placement -verbose

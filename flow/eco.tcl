@@ -78,149 +78,6 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# ----------------------------------------------------------------------------
-# Late port registers on a clock tap of their own
-# ----------------------------------------------------------------------------
-
-# Sign-off holds every register on a port path within 5 % of the period of
-# the mean register arrival. A port register on a far leaf of the tree can
-# arrive later, such as the core reset synchronizer beside the south edge.
-# Such registers leave their leaf for a chain of clock buffers from the tree
-# net that lets the chain end nearest the mean at SS.
-set tap_buffer      BUFx12_ASAP7_75t_$base_flavour
-set tap_bound_share 0.6
-set tap_step_um     25.0
-set tap_stage_ps    30.0
-set tap_wire_ps_um  0.15
-
-proc tree_buffers {net} {
-    set found {}
-    set pending [list $net]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        foreach term [$net getITerms] {
-            set inst [$term getInst]
-            if {[$term getIoType] eq "INPUT" && [regexp {^BUF} [[$inst getMaster] getName]]} {
-                set output [$inst getFirstOutput]
-                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-                    lappend found $inst
-                    lappend pending [$output getNet]
-                }
-            }
-        }
-    }
-    return $found
-}
-
-proc slow_arrival_ps {pin clock} {
-    sta::worst_slack_cmd max
-    set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin] vertices] 0] rise]
-    return [expr {[dict get $arrivals $clock slow] * 1e12}]
-}
-
-# Registers that a port reaches or that reach a port, in func: scan pins and
-# the test ports are left out.
-set functional_inputs {}
-foreach port [all_inputs -no_clocks] {
-    if {[get_full_name $port] ni {scan_en scan_mode}} {
-        lappend functional_inputs $port
-    }
-}
-set_case_analysis 0 $test_ports
-set port_registers {}
-foreach pin [concat \
-        [get_fanout -from $functional_inputs -endpoints_only -flat -trace_arcs enabled] \
-        [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs enabled]] {
-    if {[get_property $pin is_port] || [get_property $pin lib_pin_name] in {SI SE}} {
-        continue
-    }
-    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
-}
-unset_case_analysis $test_ports
-
-set tap_report [open $report_dir/11_eco_port_taps.txt w]
-puts $tap_report [format "%-40s %10s %10s %10s" register "before" mean bound]
-foreach clock [all_clocks] {
-    set clock_name [get_name $clock]
-    lassign [::clock_arrival::measure $clock_name] name pins means
-    set mean_ps  [expr {[dict get $means slow] * 1e12}]
-    set bound_ps [expr {0.05 * [get_property $clock period] * $tap_bound_share}]
-    set late {}
-    dict for {pin corners} $pins {
-        set inst [get_full_name [get_cells -of_objects $pin]]
-        set arrival_ps [expr {[dict get $corners slow] * 1e12}]
-        if {[dict exists $port_registers $inst] && $arrival_ps > $mean_ps + $bound_ps} {
-            lappend late $pin
-            puts $tap_report [format "%-40s %7.1f ps %7.1f ps %7.1f ps" $inst $arrival_ps $mean_ps [expr {$mean_ps + $bound_ps}]]
-        }
-    }
-    if {![llength $late]} {
-        continue
-    }
-
-    # Centre of the late registers and the tree buffer to feed their chain
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach pin $late {
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-        set sum_x [expr {$sum_x + double($x) / $dbu}]
-        set sum_y [expr {$sum_y + double($y) / $dbu}]
-    }
-    set centre_x [expr {$sum_x / [llength $late]}]
-    set centre_y [expr {$sum_y / [llength $late]}]
-
-    set source [[$block findBTerm [get_full_name [lindex [get_property $clock sources] 0]]] getNet]
-    set best ""
-    foreach inst [tree_buffers $source] {
-        set output [$inst getFirstOutput]
-        lassign [$output getAvgXY] found x y
-        set distance [expr {abs(double($x) / $dbu - $centre_x) + abs(double($y) / $dbu - $centre_y)}]
-        set feed_ps  [slow_arrival_ps [$inst getName]/[[$output getMTerm] getName] $clock_name]
-        set stages   [expr {max(1, int(ceil($distance / $tap_step_um)),
-                                   int(round(($mean_ps - $feed_ps - $distance * $tap_wire_ps_um) / $tap_stage_ps)))}]
-        set end_ps   [expr {$feed_ps + $stages * $tap_stage_ps + $distance * $tap_wire_ps_um}]
-        set error_ps [expr {abs($end_ps - $mean_ps)}]
-        if {$best eq "" || $error_ps < [lindex $best 0]} {
-            set best [list $error_ps $inst $x $y $stages $end_ps]
-        }
-    }
-    lassign $best error_ps feed feed_x feed_y stages end_ps
-    set feed_net [[$feed getFirstOutput] getNet]
-
-    # The chain is built from the registers back to the feed, one buffer a step
-    foreach pin $late {
-        set term [sta::sta_to_db_pin $pin]
-        $term disconnect
-        $term connect $feed_net
-    }
-    set loads   $late
-    set current ""
-    for {set stage 0} {$stage < $stages} {incr stage} {
-        set share [expr {($stage + 0.5) / $stages}]
-        set x [expr {$centre_x + $share * (double($feed_x) / $dbu - $centre_x)}]
-        set y [expr {$centre_y + $share * (double($feed_y) / $dbu - $centre_y)}]
-        set tap_name [regsub -all {\W+} $clock_name _]_tap
-        insert_buffer \
-            -buffer_cell $tap_buffer \
-            -load_pins   $loads \
-            -location    [list $x $y] \
-            -buffer_name clkbuf_$tap_name \
-            -net_name    clknet_$tap_name
-        if {$current eq ""} {
-            set net [[sta::sta_to_db_pin [lindex $late 0]] getNet]
-        } else {
-            set net [[[$block findInst $current] findITerm A] getNet]
-        }
-        set current [[[$net getFirstOutput] getInst] getName]
-        set loads   [list $current/A]
-    }
-    puts $tap_report [format "%s: %d registers from %s (%.1f ps) through %d buffers, estimated %.1f ps against a mean of %.1f ps" \
-        $clock_name [llength $late] [$feed getName] [slow_arrival_ps [$feed getName]/[[[$feed getFirstOutput] getMTerm] getName] $clock_name] \
-        $stages $end_ps $mean_ps]
-}
-close $tap_report
-
 # The parasitics are extracted, so only a small hold margin is kept for the
 # flat timing of the top level.
 set hold_margin_ps 5
@@ -264,7 +121,7 @@ puts "ECO: [llength $slow_nets] nets buffered for slew"
 set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $max_utilization
 unset_case_analysis $test_ports
-repair_timing -hold  -hold_margin  $hold_margin_ps  -max_utilization $max_utilization
+repair_hold $hold_margin_ps
 
 # repair_timing leaves some hold endpoints in every round (RSZ-0064), such as
 # a register fed straight from a port whose net is setup-critical elsewhere.
@@ -401,3 +258,4 @@ foreach corner {slow fast} {
 }
 
 report_corners 11_eco
+port_skew_report $report_dir/11_eco_port_skew.txt [port_registers]

@@ -131,4 +131,6 @@ puts $summary ""
 puts $summary [format "cells        %d" $cells]
 puts $summary [format "SLVT share   %.1f%%" [expr {100.0 * [dict get $counts SL] / $cells}]]
 puts $summary [format "utilization  %.1f%%" [expr {100.0 * [utilization]}]]
+puts $summary [cell_summary]
 close $summary
+port_skew_report $report_dir/10_final_port_skew.txt [port_registers]

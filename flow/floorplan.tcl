@@ -142,8 +142,9 @@ foreach row [$block getRows] {
 # Pins
 # ----------------------------------------------------------------------------
 
-constrain_pins
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+# Every pin keeps its place in release 1.0.1, so a chip that integrated it
+# takes a later release unchanged.
+source $pin_places
 
 # ----------------------------------------------------------------------------
 # Report and write

@@ -15,16 +15,35 @@ set dbu   [$block getDbUnitsPerMicron]
 # Placement
 # ----------------------------------------------------------------------------
 
-# A first placement without pins gives the pins their places along the edges
-# that pin_sides assigns.
-global_placement -skip_io -density $place_density
-constrain_pins
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
-
 # The placer's trial buffering is dropped, so that repair starts from the
 # netlist as synthesized.
 global_placement -timing_driven -routability_driven -density $place_density \
     -keep_resize_below_overflow 0
+
+# The core reset synchronizer goes to the centre of the registers, which its
+# reset reaches through a buffer tree. Beside its port it sat on a far leaf of
+# the clock tree and at the end of long reset wires. The port path has half
+# a period.
+set sum_x 0.0
+set sum_y 0.0
+set count 0
+foreach inst [$block getInsts] {
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+}
+foreach pattern $centred_registers {
+    set matches [get_cells $pattern]
+    if {![llength $matches]} {
+        error "no register matches $pattern"
+    }
+    foreach cell $matches {
+        [sta::sta_to_db_inst $cell] setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains

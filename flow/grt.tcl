@@ -43,7 +43,7 @@ estimate_parasitics -global_routing
 set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $max_utilization
 unset_case_analysis $test_ports
-repair_timing -hold  -hold_margin  $hold_margin_ps  -max_utilization $max_utilization
+repair_hold $hold_margin_ps
 
 global_route -start_incremental
 detailed_placement
@@ -85,6 +85,7 @@ foreach corner {slow fast} {wns tns} $setup {
         [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
 }
 puts $summary [format "\nutilization %.1f%%" [expr {100.0 * [utilization]}]]
+puts $summary [cell_summary]
 close $summary
 
 write_stage 8_grt

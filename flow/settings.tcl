@@ -43,10 +43,14 @@ set sdc_shift       constraints/shift.sdc
 # Synthesis
 # ----------------------------------------------------------------------------
 
-# ABC's delay target is the logic's share of the 1000 ps period at SS: less
-# clock-to-output (65), setup (45), uncertainty (30), the derated clock tree
-# (40) and the wires and buffers that placement adds (about 120).
-set synth_delay_ps  700
+# ABC's delay target for the branch-cost lookup is the logic's share of the
+# 1000 ps period at SS: less clock-to-output (65), setup (45), uncertainty
+# (30), the derated clock tree (40) and the wires and buffers that placement
+# adds (about 120). The rest of the logic meets the period with the full
+# target, which maps it for area.
+set synth_fast_registers {*.u_bmu.branch_cost_q*}
+set synth_fast_delay_ps  700
+set synth_delay_ps       1000
 set synth_driver    BUFx2_ASAP7_75t_L
 set synth_load_ff   3.898
 set synth_tie_high  {TIEHIx1_ASAP7_75t_L H}
@@ -122,6 +126,10 @@ set pin_sides {
     scan_*      south  {}
 }
 
+# The pins themselves are those of release 1.0.1, written out by
+# scripts/pin_freeze.tcl.
+set pin_places       flow/pins.tcl
+
 set tap_cell         TAPCELL_ASAP7_75t_L
 set tap_distance     25
 set tie_separation   0
@@ -164,9 +172,8 @@ set routing_adjustment       0.25
 # ----------------------------------------------------------------------------
 
 set place_density    0.62
+set centred_registers {u_core_reset_sync.stage1_q* u_core_reset_sync.stage2_q*}
 
-# Gain-based buffering builds a tree for scan_en instead of a chain.
-set buffer_gain      4.0
 set setup_margin_ps  20
 set max_utilization  80
 set slvt_share_limit 0.28
