@@ -462,11 +462,17 @@ foreach chain $chains {
         }
     }
 
-    # Leaf groups between the fixed first and last flop
+    # Leaf groups between the fixed first and last flop. Members go in by name,
+    # so that the order does not depend on the chain file that was read.
     set first  [lindex $flops 0]
     set last   [lindex $flops end]
     set groups [dict create]
+    set middle {}
     foreach inst [lrange $flops 1 end-1] {
+        lappend middle [list [$inst getName] $inst]
+    }
+    foreach entry [lsort -index 0 $middle] {
+        set inst [lindex $entry 1]
         dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
     }
     set centres {}
