@@ -56,6 +56,7 @@ run reset_x           bash tests/reset/run.sh
 # Hand-off views
 # ----------------------------------------------------------------------------
 run view_check        env VIEW_DIR="$build_dir/views" ODB="$odb" SPEF="$spef" $or scripts/view_check.tcl
+run lef_compare       make --no-print-directory BUILD_DIR="$build_dir" lef-compare
 
 echo "signoff: $failed failed"
 [ "$failed" -eq 0 ]
