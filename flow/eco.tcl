@@ -79,8 +79,9 @@ remove_fillers
 global_route -start_incremental
 
 # The parasitics are extracted, so only a small hold margin is kept for the
-# flat timing of the top level.
-set hold_margin_ps 5
+# flat timing of the top level. Sign-off read the fabric inputs 1.7 ps worse
+# than this round did (scan_in[7] at +3.2 ps in run r6), hence 8 ps.
+set hold_margin_ps 8
 
 repair_design -max_utilization $max_utilization
 
