@@ -153,3 +153,105 @@ fanout, so part of it belongs to neighbouring units. Nothing was measured for
 the 1.0 database or for any other stage. The script exits non-zero when an
 input file is missing, a line does not parse, the instances differ from
 11_eco, or the total misses ``report.json`` by more than 1 %.
+
+2. Fixes at the cause
+=====================
+
+2.1 Fixes
+---------
+
+Each fix answers a line of section 1. The following table gives them with
+the figure that called for each.
+
+=====================================  ==========================================  ==========================================================
+Fix                                    Called for by (run r5)                      Change
+=====================================  ==========================================  ==========================================================
+SRAM clock gate                        2.690 mW on each SRAM ``clk`` at every      ``shp_sram_256x128`` clocks the macro through a clock gate
+                                       edge, ``ce_in`` duty 0.599 and 0.798        enabled by the chip enable, test enable ``scan_en``
+Delay target on the branch-cost cone   53,359 synthesized cells with 700 ps on     700 ps on the 4,378 gates in the input cone of the
+                                       the whole design, 47,350 with 1,000 ps      branch-cost registers, 1,000 ps elsewhere
+No gain buffering                      3,882 gain buffers, 651 um2, 3.03 mW,       ``repair_design`` without ``-buffer_gain``, so that setup
+                                       47,829 cells changed master at 6_place      repair buffers only the critical nets
+Scan chains stitched by clock leaf     825 of 1,980 scan links between two leaves the tree stage stitches each chain again leaf by leaf,
+                                       carry hold buffers, 1 of 1,511 within one   first and last flop kept
+Hold from global route on, with the    1,636 hold buffers at the tree stage,       no hold repair at the tree stage, ``HB1xp67`` and
+kit's smaller delay cells              1,148 at global route                       ``HB2xp67`` allowed for hold repair
+Port skew at the tree stage            the reset synchronizer on a leaf 60 ps      the synchronizer placed at the centre of the registers,
+                                       after the mean, mended by a chain of four   the latency-balancing delay buffers above groups of late
+                                       clock buffers in the ECO round              port registers taken out, single late registers moved to
+                                                                                   a leaf near the mean, no clock buffer in the ECO round
+=====================================  ==========================================  ==========================================================
+
+The pins of every attempt are those of release 1.0.1. ``flow/pins.tcl``
+holds them, written by ``scripts/pin_freeze.tcl`` from the 1.0.1 database,
+and the floorplan and global placement place no pins of their own. The
+change to the SRAM wrapper alters the sequence at the macro's clock pin,
+not at any port. The architecture states that the read data is undefined
+after a cycle with ``ce_in`` low, so no reader uses it, and the locked bench
+passes unchanged (16 of 16 items, 100 % lines, 99.0 % branches, 93.3 % of
+mutants, 100 % of control mutants, sign-off ``--only`` on the new RTL).
+
+2.2 Attempts
+------------
+
+The attempts were judged at placement, at the tree stage and at global
+route. The following table gives the flow's own figures (setup at SS in
+``func``, hold at FF with the test ports free, ideal clocks at placement,
+estimated parasitics). The port skew is the furthest port register from the
+mean register arrival at SS (``7_cts_port_skew.txt``).
+
+==================  ==============================================  ==========  ===========  ============  ==========================
+Attempt             Change from the one before                      Placement   Tree stage   Global route  Cells, area at global route
+==================  ==============================================  ==========  ===========  ============  ==========================
+r6a                 SRAM gate, cone target, frozen pins, centred    +17.5 ps    not timed    not reached   53,284 at placement
+                    synchronizer, delay cells, no dummy loads,
+                    power recovery at global route
+r6b                 scan stitch by leaf, dummy loads kept           +17.5 ps    -3.4 ps      not reached   55,029, 7,613.8 um2 at
+                                                                                                           the tree stage
+r6c                 no gain buffering                               -4.7 ps     +2.2 ps      -26.3 ps      52,889, 6,695.5 um2
+r6d                 late leaves fed higher, smaller delay cells     -4.7 ps     -18.9 ps     not reached
+r6e                 r6d without power recovery                      -4.7 ps     -18.9 ps     -12.1 ps      53,781, 6,824.9 um2
+r6f                 delay buffers taken out above late leaves       -4.7 ps     +32.7 ps     not reached
+r6g                 port budgets read after the tree edits          -4.7 ps     +10.9 ps     +13.5 ps      53,230, 6,784.7 um2
+r6h                 reset synchronizers held near the mean          -4.7 ps     +21.7 ps     +13.2 ps      53,228, 6,784.0 um2
+r6i                 no hold repair at the tree stage                -4.7 ps     +21.7 ps     +20.3 ps      53,240, 6,785.0 um2
+==================  ==============================================  ==========  ===========  ============  ==========================
+
+The causes behind each step were the following.
+
+- r6a. Without the tree builder's dummy loads, the free subtree came out
+  59 ps after the mean at the east edge, and moving 128 corrected-beat
+  registers to the nearest leaf near the mean loaded that one leaf until the
+  port skew was 136 ps. The dummy loads were kept from then on, and a leaf
+  takes at most two moved registers.
+- r6b. Gain buffering cost 2,100 cells and 830 um2 at the tree stage against
+  r6c, at equal slack, and ``repair_timing -recover_power`` at global route
+  had not ended after 20 minutes. Area was above its target before routing.
+- r6c. The corrected-beat registers sat on the free subtree 48 ps after the
+  mean (port skew 52.6 ps). Their inputs have a 650 ps budget and little
+  setup slack, and hold repair at the tree stage gave them up to three
+  ``HB4xp67`` cells of 114 to 143 ps each at SS, so setup failed by 26 ps.
+- r6d and r6e. Feeding the late leaves from higher nets met the port skew
+  (23.4 ps) but loaded those nets. The port budgets were still those read
+  before the edits, so hold repair again over-delayed the port inputs.
+- r6f and r6g. The tree builder balances the free registers against the
+  gated ones with a chain of three delay buffers ahead of the free subtree,
+  where most port registers sit. Taking out the two above the late groups
+  gave a port skew of 22.8 ps. The port budgets are now read after the
+  edits. The reset distribution from ``u_core_reset_sync.stage2_q``, clocked
+  55 ps after the mean, was then the worst path.
+- r6h. With the synchronizers moved to a leaf near the mean the tree stage
+  reached +21.7 ps, but global route stopped at +13.2 ps on the
+  corrected-beat inputs. Hold repair on the tree stage's estimates had put
+  three ``HB2xp67`` cells on them, and global route found 45.7 ps of hold
+  slack left at FF on ``cor_data[89]``. The estimates of the tree stage put
+  the free and gated subtrees up to 40 ps apart from where global route puts
+  them.
+- r6i. Hold repair from global route on left the port inputs with the delay
+  they need, and global route reached +20.3 ps with hold +8.8 ps at FF and
+  1,027 hold buffers where run r5 had 2,784 by then.
+
+r6i was routed. The chain order at its tree stage depended on the chain file
+that an earlier attempt had left, so the flow now stitches by leaf in name
+order, and the release candidate was built again from a clean checkout as
+run r6.
