@@ -12,12 +12,84 @@ six ``fakeram_256x128`` macros, runs its core at 1.0 GHz and is configured over
 AHB-Lite on a 400 MHz fabric clock. The ports and registers are specified in
 *shp_top Interface*, and the design in *shp_top Specification*.
 
-Figures marked "run r4" come from the signed-off database of run r4 (stage
-``11_eco``), the release run of version 1.0, and from its sign-off reports
-and project scripts. Release 1.0.1 keeps that layout. Figures of its timing
-models and view check are marked "models 1.0.1" and come from the views of
-design commit a61b657, built from the run r4 database and checked against it
-(``runs/r5_timing_models.rst``).
+Figures marked "run r6" come from the signed-off database of run r6 (stage
+``11_eco``) and from its sign-off reports and project scripts. Run r6 built
+the layout in a clean checkout and gave SIGNOFF PASS, with every project
+script passing. Run r7 repeated only its ECO round, with 8 ps of hold margin
+in place of 5 ps, and its views and sign-off (design commit 821f380).
+Figures marked "run r7" come from that database, which is the one of
+release 1.1. The ECO round of run r7 added 14 hold buffers to the run r6
+database and changed nothing else, so the figures of run r6 on the clock
+tree, the pins, the grid and the scan chains hold for it. Figures of the
+timing models and the view check are marked "models 1.1" and come from the
+views of run r7. Figures marked "run r4" or "models 1.0.1" belong to release
+1.0.1, whose layout is that of run r4.
+
+1.1 Changes in release 1.1
+--------------------------
+
+Release 1.1 keeps the die, the outline and every pin of release 1.0.1, and
+recovers area and power inside them. The pins are placed from the 1.0.1
+database, and every sign-off run compares the new abstract with that of
+1.0.1. In run r6 the outline and all 623 pins (621 signal pins, ``VDD`` and
+``VSS``) are equal. The comparison leaves out the obstructions, which may
+differ between releases. In run r6 the abstract differs from that of 1.0.1
+only in its header line. The main figures of the two releases are given in
+the following table.
+
+==================================  ========================  ========================
+Figure                              Release 1.0.1 (run r4)    Release 1.1 (run r7)
+==================================  ========================  ========================
+outline, signal and supply pins     623 pins                  equal to 1.0.1
+setup slack, SS, ``func``           +32.5 ps                  +28.8 ps
+hold slack, FF                      +3.9 ps                   +4.9 ps
+standard cells placed               61,880                    53,259
+standard cell area                  8,293.6 um²               6,786.3 um²
+power, bench workload, TT           73.3 mW                   63.3 mW
+==================================  ========================  ========================
+
+In run r7 the worst setup path starts at the port ``cor_data[90]`` and the
+worst hold path at the port ``hwrite``, so both margins are in the timing
+models (section 8.4).
+
+The changes that an integrator sees are the following.
+
+- Views. The timing models and the abstract are new, derived by the method
+  of 1.0.1 (section 8.3) from the run r6 database. They must be used as one
+  set with the GDS, netlist and SPEF of release 1.1. Models 1.0.1 do not
+  describe the new layout, because the clock tree paths, the pin
+  capacitances and the input slew limits have all changed (sections 4
+  and 8.2).
+- SRAM clocks. Each SRAM wrapper now clocks its macro through a clock gate
+  enabled by the macro's chip enable, with ``scan_en`` as the test enable.
+  No port, register or timing budget changes. A macro's read data holds
+  after a cycle in which it is not enabled, and no reader uses it there.
+- Scan. The flow stitches the chains again by clock leaf at the clock tree
+  stage, so the flops of each chain and their order, the first and the last
+  included, differ from 1.0.1. The eight chains keep their ports, clocks
+  and lengths (section 7). Test patterns must be generated from the netlist of 1.1.
+- Netlist. Synthesis maps only the branch-cost cone with a 700 ps delay
+  target, and the flow adds no gain buffers. Hold is repaired with the
+  ``HB1xp67`` and ``HB2xp67`` delay cells. The port-register skew is met at
+  the clock tree stage, so the ECO round adds no clock tap.
+- Power. The sign-off figure falls by 10.0 mW, given by group in the
+  following table (run r5 rebuilt the layout of run r4 byte for byte).
+
+==========================================  ==================  ==================
+Group, bench workload at TT                 Run r5              Run r7
+==========================================  ==================  ==================
+clock network                               6.130 mW            5.650 mW
+registers                                   8.174 mW            7.333 mW
+combinational                               17.371 mW           14.144 mW
+SRAMs, Liberty model                        17.586 mW           12.140 mW
+SRAMs, 4 mW each from the specification     24.000 mW           24.000 mW
+total                                       73.261 mW           63.267 mW
+==========================================  ==================  ==================
+
+The Liberty row of the SRAMs falls by 5.4 mW, which the clock gates save at
+the macros' clock pins in cycles without chip enable, and the rest comes from
+the smaller netlist. That part of the saving rests on the SRAM model, as do
+all SRAM timing and power (section 8.5).
 
 2. Outline, pins and keep-out
 =============================
@@ -26,7 +98,7 @@ design commit a61b657, built from the run r4 database and checked against it
 -----------
 
 The block is a rectangle with its long edges west and east. Its outline is
-given in the following table (run r4).
+given in the following table (run r6).
 
 ==============================  =====================================
 Item                            Value
@@ -43,7 +115,8 @@ supply layers                   M8 and M9, pins on M9
 
 Every signal pin is a 0.024 x 0.084 um shape on the die edge. The following
 table gives the pins of each edge, their layer and where they lie along the
-edge, in um from the die's south-west corner (run r4, LEF view).
+edge, in um from the die's south-west corner (run r6, LEF view, equal to
+release 1.0.1).
 
 =======  ======  ==============================================================  ==================
 Edge     Layer   Pins                                                            Span
@@ -79,13 +152,13 @@ in M8 and M9 straps, given in the following table. Offsets are to the strap's
 centre line, from the core's south-west corner.
 
 =======  ===========  ======  =======  =======  ======  ==========================================
-Layer    Direction    Width   Spacing  Pitch    Offset  Straps (run r4)
+Layer    Direction    Width   Spacing  Pitch    Offset  Straps (run r6)
 =======  ===========  ======  =======  =======  ======  ==========================================
 M8       horizontal   1.6 um  1.6 um   21.6 um  2.0 um  9 per net, inside the block, obstructed in the LEF
 M9       vertical     1.6 um  1.6 um   21.6 um  2.0 um  7 per net, the block's supply pins
 =======  ===========  ======  =======  =======  ======  ==========================================
 
-In die coordinates (run r4, LEF view) the ``VSS`` pins are centred at
+In die coordinates (run r6, LEF view) the ``VSS`` pins are centred at
 x = 3.08 + 21.6 k um and the ``VDD`` pins at x = 6.28 + 21.6 k um (k = 0 to 6).
 Each runs from y 1.071 to 194.409 um. The chip's grid must connect to all
 fourteen pins. It can do so by M9 straps that continue the block's straps
@@ -94,23 +167,24 @@ over the block. The chip's M8 must stay outside the outline.
 
 The block's static drop was analysed with ideal supplies over the whole length
 of its M9 pins, at the typical corner (0.7 V), and with 4 mW for each SRAM. The
-following table gives the result (run r4, sign-off ``ir`` and ``power``
+following table gives the result (run r6, sign-off ``ir`` and ``power``
 checks).
 
 ==================================  =====================================
 Figure                              Value
 ==================================  =====================================
-drop on ``VDD``                     0.99 % (6.93 mV)
-drop on ``VSS``                     0.95 % (6.62 mV)
-power, bench workload at TT         73.3 mW, about 105 mA a rail
+drop on ``VDD``                     0.86 % (6.04 mV)
+drop on ``VSS``                     0.79 % (5.54 mV)
+power, bench workload at TT         63.3 mW, about 90 mA a rail
 power assumed for each SRAM         4 mW
+SRAMs within that power             36.1 mW, 24.0 mW assumed and 12.1 mW of the Liberty model
 ==================================  =====================================
 
 The drops of the chip and the block add, and the specification allows 2 % per
-rail in all. The chip's grid may therefore drop at most 1.00 % on ``VDD`` and
-1.05 % on ``VSS`` up to the block's M9 pins. Both the power and the drop are
-estimates, because the SRAM's power is the 4 mW assumed, not a characterized
-figure.
+rail in all. The chip's grid may therefore drop at most 1.13 % on ``VDD`` and
+1.20 % on ``VSS`` up to the block's M9 pins. Both the power and the drop are
+estimates, because the SRAM's power is the 4 mW assumed and the energy of
+its Liberty model, not a characterized figure (section 8.5).
 
 4. Clocks
 =========
@@ -127,7 +201,7 @@ Clock          ``func``    ``shift``   Pin
 
 Sign-off drove each clock port with a ``BUFx2_ASAP7_75t_L``. The chip's driver
 must give a slew at the pin no larger than that buffer does. The insertion
-delay of each tree and the slews are given in the following table (run r4).
+delay of each tree and the slews are given in the following table (run r6).
 Arrivals count from the port with that driver, as ``scripts/clock_tree.tcl``
 measures them on the database, and span the flops of the clock. The timing
 models count from the clock pin instead (section 8.3). Their
@@ -138,20 +212,25 @@ less the arrival that the driver gives at the pin.
 ======================================  ===================  ===================  ===================  ===================
 Figure                                  ``core_clk``, SS     ``core_clk``, FF     ``fab_clk``, SS      ``fab_clk``, FF
 ======================================  ===================  ===================  ===================  ===================
-insertion at flops, min to max          280.8 to 363.4 ps    163.0 to 222.6 ps    149.1 to 172.7 ps    85.2 to 105.4 ps
-insertion at flops, mean                313.5 ps             184.4 ps             156.1 ps             91.5 ps
-Liberty clock tree path, rise [1]       224.7 to 347.7 ps    134.7 to 218.1 ps    112.5 to 157.6 ps    67.1 to 99.6 ps
-slew at the pin, ``BUFx2`` driver       85.3 ps              40.9 ps              61.2 ps              29.2 ps
-pin capacitance (Liberty)               14.08 fF             14.54 fF             9.88 fF              10.11 fF
-worst slew on the tree                  126.5 ps             113.8 ps             73.8 ps              57.5 ps
+insertion at flops, min to max          276.9 to 328.1 ps    161.2 to 198.0 ps    140.7 to 154.0 ps    80.8 to 92.0 ps
+insertion at flops, mean                295.3 ps             174.2 ps             147.6 ps             86.2 ps
+Liberty clock tree path, rise [1]       184.1 to 313.9 ps    107.5 to 193.9 ps    107.2 to 140.7 ps    64.0 to 86.8 ps
+slew at the pin, ``BUFx2`` driver [2]   85.3 ps (run r4)     40.9 ps (run r4)     61.2 ps (run r4)     29.2 ps (run r4)
+pin capacitance (Liberty) [1]           12.82 fF             13.28 fF             8.85 fF              9.08 fF
+worst slew on the tree                  96.9 ps              80.3 ps              65.0 ps              38.2 ps
 ======================================  ===================  ===================  ===================  ===================
 
-[1] Models 1.0.1, ``func`` and ``shift`` alike.
+[1] Models 1.1, ``func`` and ``shift`` alike.
 
-The worst slew at a register clock pin is 22.8 ps at the typical corner
-(run r4, sign-off ``clocks`` check), against the sign-off limit of 60 ps. The six
-SRAMs are on the ``core_clk`` tree, each behind a clock gate enabled by its chip
-enable.
+[2] Run r4 at the pin capacitance of models 1.0.1. No report of run r6 gives
+this slew. The ``max_transition`` of models 1.1, which is the slew rounded up
+to 0.1 ps, is 78.1, 37.6, 55.4 and 26.5 ps (section 8.2).
+
+The worst slew at a register clock pin is 26.6 ps at the typical corner
+(run r6, sign-off ``clocks`` check), against the sign-off limit of 60 ps. The
+worst slew on the ``core_clk`` tree is at the clock gate of an SRAM. Each of
+the six SRAMs is clocked through its own clock gate, enabled by the macro's
+chip enable, so the ``core_clk`` tree has 27 clock gates (run r6).
 
 5. Port budgets and latency
 ===========================
@@ -183,20 +262,21 @@ retiming flop.
 
 The constraints resolve the mean arrival to the register that lies nearest to
 it at each corner, and name that register as the reference pin of every port
-delay. The registers of run r4 are given in the following table. They are
-those of the sign-off timing and of the constraint views of section 8.
+delay. The registers of run r6 are given in the following table, with the
+mean of their early and late clock arrival. They are those of the sign-off
+timing and of the constraint views of section 8.
 
 =============  ======  ====================================================  =============
 Clock          Corner  Register                                              Arrival
 =============  ======  ====================================================  =============
-``core_clk``   SS      ``u_bank_ctl.tbu_first_q_copy[1]``                    313.5 ps
-``core_clk``   FF      ``u_cfg.shadow_cost_q[250]``                          184.4 ps
-``fab_clk``    SS      ``u_cfg_cdc.config_holding_q[53]``                    156.1 ps
-``fab_clk``    FF      ``u_cfg_cdc.config_holding_q[34]``                    91.6 ps
+``core_clk``   SS      ``g_lane[4].u_bmu.branch_cost_q_copy2[3]``            295.3 ps
+``core_clk``   FF      ``u_cfg.shadow_cost_q[55]``                           174.2 ps
+``fab_clk``    SS      ``u_ahb_regs.cost_q[125]``                            147.6 ps
+``fab_clk``    FF      ``u_ahb_regs.cost_q[119]``                            86.2 ps
 =============  ======  ====================================================  =============
 
-The port registers lie within 25.7 ps of the mean on ``core_clk`` and 9.8 ps
-on ``fab_clk`` at SS (run r4, sign-off ``clocks`` check).
+The port registers lie within 16.5 ps of the mean on ``core_clk`` and 6.9 ps
+on ``fab_clk`` at SS (run r6, sign-off ``clocks`` check).
 
 5.2 Latency
 -----------
@@ -206,7 +286,7 @@ Beat j of a write group accepted in cycle T + j leaves on ``shp_data`` with
 gap. The specification allows at most 528 cycles, and the channel sequencers
 can schedule program data against the 520. A corrected beat taken in cycle C
 returns on ``usr_data`` in cycle C + 4. The write latency was 520 cycles for
-every beat of every testbench run (run r4, sign-off ``bench`` figures).
+every beat of every testbench run (run r6, sign-off ``bench`` figures).
 
 6. Resets
 =========
@@ -236,10 +316,13 @@ both                   both outcomes apply, and ``wr_ready`` stays 0 until ``ENA
 7. Scan
 =======
 
-The block has full scan with eight chains, stitched by the flow after
-placement. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The chains are
-given in the following table (run r4, ``scan_chains.txt`` of the database and
-the scan shift simulation).
+The block has full scan with eight chains. The flow stitches them after
+placement, and stitches each chain again by clock leaf at the clock tree
+stage, keeping its first and last flop. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``. The chains are given in the following table (run r6,
+``scan_chains.txt`` of the database and the scan shift simulation). Their
+ports, clocks and lengths are those of release 1.0.1, but the flops between
+the first and the last, and their order, differ.
 
 =======  ============  =====  ===========================================
 Chain    Clock         Flops  Output
@@ -340,25 +423,25 @@ Limit                           Value
 ==============================  ====================================================================================
 
 A boundary outside these limits was not signed off, and the chip's timer
-flags it. The input limits are given in the following table (models 1.0.1,
-``func`` and ``shift`` alike).
+flags it. The input limits are given in the following table (models 1.1,
+``func`` and ``shift`` alike). Every limit follows the pin's capacitance in
+the new netlist, so none may be taken from models 1.0.1.
 
 =============================================  ===============  ===============
 Pins                                           SS               FF
 =============================================  ===============  ===============
-``core_clk``                                   85.4 ps          40.9 ps
-``fab_clk``                                    61.3 ps          29.2 ps
-``wr_data``, ``wr_valid``, ``wr_zone``         9.3 to 13.6 ps   4.9 to 6.9 ps
-``cor_data``, ``cor_valid``, ``cor_first``     9.7 to 22.2 ps   5.1 to 10.9 ps
-AHB inputs with arcs                           9.6 to 26.0 ps   5.1 to 13.0 ps
-``core_rst_n``, ``fab_rst_n``                  9.7, 16.9 ps     5.1, 8.8 ps
-``scan_in``, ``scan_en``                       9.7 to 13.4 ps   5.1 to 7.2 ps
-``scan_mode``, held in both modes              184.3 ps         87.0 ps
+``core_clk``                                   78.1 ps          37.6 ps
+``fab_clk``                                    55.4 ps          26.5 ps
+``wr_data``, ``wr_valid``, ``wr_zone``         9.0 to 11.8 ps   4.7 to 6.0 ps
+``cor_data``, ``cor_valid``, ``cor_first``     9.2 to 15.9 ps   4.8 to 7.9 ps
+AHB inputs with arcs                           9.3 to 12.4 ps   4.9 to 6.3 ps
+``core_rst_n``, ``fab_rst_n``                  9.6, 13.5 ps     5.0, 6.9 ps
+``scan_in``, ``scan_en``                       9.7 to 19.4 ps   5.1 to 10.6 ps
+``scan_mode``, held in both modes              213.2 ps         100.2 ps
 =============================================  ===============  ===============
 
-``hready`` has the largest limit of the AHB inputs, because it has the most
-loads. ``scan_mode`` drives the reset bypass and the test enables, and only
-its held value matters.
+``scan_mode`` drives the reset bypass and the test enables, and only its held
+value matters.
 
 8.3 Derivation of the models
 ----------------------------
@@ -437,13 +520,14 @@ reader warning, on a model or flat session that is missing, on a port that is
 timed on one side only, and on a ``max_transition`` or ``max_capacitance``
 violation in the top with the sign-off drivers and loads.
 
-The result on the models 1.0.1 is given in the following table, against the
-models of release 1.0 (``runs/r5_timing_models.rst``). Pessimism is the flat
-slack less the model's slack, so a negative figure means that the model reads
-better than sign-off.
+The result on the models 1.1 against the run r6 database is given in the
+following table, beside that of the models of release 1.0 against the run r4
+database (*Timing models of release 1.0.1*). Pessimism is the flat slack less
+the model's slack, so a negative figure means that the model reads better
+than sign-off.
 
 ======  ======  ===========  ======================  =====================================
-Mode    Corner  Port checks  Pessimism, 1.0.1        Pessimism, 1.0
+Mode    Corner  Port checks  Pessimism, 1.1          Pessimism, 1.0
 ======  ======  ===========  ======================  =====================================
 func    SS      1,214        0.0 ps at every check   -2.7 to -38.6 ps, at every check
 func    FF      1,214        0.0 ps at every check   -4.0 to -25.8 ps, at every check
@@ -451,8 +535,9 @@ shift   SS      1,212        0.0 ps at every check   no model
 shift   FF      1,212        0.0 ps at every check   no model
 ======  ======  ===========  ======================  =====================================
 
-Every port check of the models 1.0.1 equals the flat layout within 0.01 ps,
-so no edge has a pessimism above 20 ps to explain. The models reproduce
+Every port check of the models 1.1 equals the flat layout within 0.01 ps
+(run r6), as every check of the models 1.0.1 did on the run r4 database, so
+no edge has a pessimism above 20 ps to explain. The models reproduce
 sign-off at its own boundary, because every arc was derived from it. Any
 pessimism that a chip sees comes from its own drivers, loads and derates.
 The check of the 1.0 models shows what was missing in them.
@@ -465,9 +550,15 @@ The following rest on estimates:
 - Paths through an SRAM use its typical-only Liberty view with a 10 % derate.
   This holds for the flat timing with the netlist, SPEF and constraints, and
   for the stage table rows that start or end at a bank. No worst port path of
-  any model starts or ends at an SRAM (models 1.0.1, view check), so no arc
-  of the models rests on the SRAM's view.
-- Power and static drop take 4 mW for each SRAM.
+  any model starts or ends at an SRAM (models 1.1, view check of run r6), so
+  no arc of the models rests on the SRAM's view.
+- Power and static drop take the specification's 4 mW for each SRAM, added
+  to the energy that the SRAM's Liberty model charges, most of it at
+  the clock pin. Since release 1.1 the clock gate of each SRAM stops that
+  pin in every cycle without chip enable, and the model's SRAM figure falls
+  from 17.6 mW (run r5) to 12.1 mW (run r6). A real SRAM may draw no clock
+  energy while it is disabled even without the gate, so this part of the
+  saving, 5.4 mW of the 10.0 mW, rests on the model.
 - The models equal sign-off at its drivers, loads and derates. A chip with
   larger derates, a much sharper slew at an input, or a slew or load beyond
   the limits of section 8.2, needs its own margin.

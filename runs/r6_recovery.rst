@@ -163,24 +163,25 @@ input file is missing, a line does not parse, the instances differ from
 Each fix answers a line of section 1. The following table gives them with
 the figure that called for each.
 
-=====================================  ==========================================  ==========================================================
-Fix                                    Called for by (run r5)                      Change
-=====================================  ==========================================  ==========================================================
-SRAM clock gate                        2.690 mW on each SRAM ``clk`` at every      ``shp_sram_256x128`` clocks the macro through a clock gate
-                                       edge, ``ce_in`` duty 0.599 and 0.798        enabled by the chip enable, test enable ``scan_en``
-Delay target on the branch-cost cone   53,359 synthesized cells with 700 ps on     700 ps on the 4,378 gates in the input cone of the
-                                       the whole design, 47,350 with 1,000 ps      branch-cost registers, 1,000 ps elsewhere
-No gain buffering                      3,882 gain buffers, 651 um2, 3.03 mW,       ``repair_design`` without ``-buffer_gain``, so that setup
-                                       47,829 cells changed master at 6_place      repair buffers only the critical nets
-Scan chains stitched by clock leaf     825 of 1,980 scan links between two leaves the tree stage stitches each chain again leaf by leaf,
-                                       carry hold buffers, 1 of 1,511 within one   first and last flop kept
-Hold from global route on, with the    1,636 hold buffers at the tree stage,       no hold repair at the tree stage, ``HB1xp67`` and
-kit's smaller delay cells              1,148 at global route                       ``HB2xp67`` allowed for hold repair
-Port skew at the tree stage            the reset synchronizer on a leaf 60 ps      the synchronizer placed at the centre of the registers,
-                                       after the mean, mended by a chain of four   the latency-balancing delay buffers above groups of late
-                                       clock buffers in the ECO round              port registers taken out, single late registers moved to
-                                                                                   a leaf near the mean, no clock buffer in the ECO round
-=====================================  ==========================================  ==========================================================
+=================================  ==========================================  ==========================================================
+Fix                                Called for by (run r5)                      Change
+=================================  ==========================================  ==========================================================
+SRAM clock gate                    2.690 mW on each SRAM ``clk`` at every      ``shp_sram_256x128`` clocks the macro through a clock gate
+                                   edge, ``ce_in`` duty 0.599 and 0.798        enabled by the chip enable, test enable ``scan_en``
+Delay target on one cone           53,359 synthesized cells with 700 ps on     700 ps on the 4,378 gates in the input cone of the
+                                   the whole design, 47,350 with 1,000 ps      branch-cost registers, 1,000 ps elsewhere
+No gain buffering                  3,882 gain buffers, 651 um2, 3.03 mW,       ``repair_design`` without ``-buffer_gain``, so that setup
+                                   47,829 cells changed master at 6_place      repair buffers only the critical nets
+Scan chains stitched by leaf       825 of 1,980 scan links between two         the tree stage stitches each chain again leaf by leaf,
+                                   leaves carry hold buffers, 1 of 1,511       first and last flop kept
+                                   within one leaf
+Hold repair from global route      1,636 hold buffers at the tree stage,       no hold repair at the tree stage, ``HB1xp67`` and
+                                   1,148 at global route                       ``HB2xp67`` allowed for hold repair
+Port skew at the tree stage        the reset synchronizer on a leaf 60 ps      the synchronizer placed at the centre of the registers,
+                                   after the mean, mended by a chain of four   the latency-balancing delay buffers above groups of late
+                                   clock buffers in the ECO round              port registers taken out, single late registers moved to
+                                                                               a leaf near the mean, no clock buffer in the ECO round
+=================================  ==========================================  ==========================================================
 
 The pins of every attempt are those of release 1.0.1. ``flow/pins.tcl``
 holds them, written by ``scripts/pin_freeze.tcl`` from the 1.0.1 database,
@@ -255,3 +256,147 @@ r6i was routed. The chain order at its tree stage depended on the chain file
 that an earlier attempt had left, so the flow now stitches by leaf in name
 order, and the release candidate was built again from a clean checkout as
 run r6.
+
+2.3 Routed candidate
+--------------------
+
+Run r6 built the candidate from a clean checkout of commit 444aca0 with one
+``make signoff SIGNOFF_FLAGS=--record``. The views and the sign-off script
+came from cdb0450, which was pulled into the checkout during the run and
+changes neither. Its stages gave the following figures (flow reports, setup
+at SS, hold at FF).
+
+============================  ===========  ==========  =============  ==========
+Stage                         Setup        Hold        Cells          Port skew
+============================  ===========  ==========  =============  ==========
+6_place (ideal clocks)        -4.7 ps      not timed   51,080         not timed
+7_cts                         +21.7 ps     not mended  52,211         22.8 ps
+8_grt                         +20.6 ps     +6.9 ps     53,245         not timed
+10_final (extracted)          +16.4 ps     -0.8 ps     53,245         not timed
+11_eco (extracted)            +21.7 ps     +4.9 ps     53,248         16.5 ps
+============================  ===========  ==========  =============  ==========
+
+The sign-off command passed every check of run r6, with setup +28.8 ps at SS
+and hold +3.2 ps at FF. The worst hold path runs from ``scan_in[7]`` into
+``u_cfg_cdc.config_holding_q[95]/SI``, and the next ones from the other
+fabric inputs (``hwrite``, ``haddr[10]``). The ECO round had left them at
++4.9 ps or more with its 5 ps margin, so sign-off read these paths 1.7 ps
+worse than the round did. The round's margin is now 8 ps. Run r7 repeated
+only the ECO round, the views and the sign-off on the r6 build (the hashes
+of every other stage were unchanged) and recorded its figures with
+``--record``.
+
+In runs r6 and r7 the views were copied into the checkout's ``views/`` as
+soon as the run had built them, so the ``rebuilt`` check of those two runs
+compared a file with its own copy. The release run compares the committed
+views with ones that it builds from nothing.
+
+3. Results
+==========
+
+The targets of release 1.1 are given in the following table with the
+figures of run r5 (release 1.0.1) and run r7 (the sign-off command, except
+where a script is named).
+
+======================================  ======================  ===========================  ==================  ====
+Figure                                  Release 1.0.1 (r5)      Target of 1.1                Run r7              Met
+======================================  ======================  ===========================  ==================  ====
+Setup, SS, ``func``                     +32.5 ps                at least +20 ps              +28.8 ps            yes
+Hold, FF, both modes                    +3.9 ps                 at least +3.9 ps             +4.9 ps             yes
+Synthesized cells                       53,359                  at most 50,000               49,400              yes
+Placed standard cells, taps apart       61,880                  at most 55,000               53,259              yes
+Cell area                               8,294 um2               at most 7,500 um2            6,786 um2           yes
+Starting utilization, frozen outline    56.39 %                 aim 54 %, at most 55 %       54.77 % [1]         yes
+Power, bench workload, TT               73.26 mW                at most 70.0 mW              63.27 mW            yes
+Port-register skew, SS                  25.7 ps (ECO chain)     at most 50 ps from the tree  22.8 ps at the      yes
+                                                                stage, no ECO clock buffer   tree stage [2],
+                                                                                             16.5 ps signed
+                                                                                             off
+======================================  ======================  ===========================  ==================  ====
+
+[1] ``scripts/utilization.tcl`` on ``3_floorplan.odb``.
+[2] ``7_cts_port_skew.txt`` of run r6, which r7 shares.
+
+The cells, area and power of run r7 by class and group are given in the
+following table, against run r5 (``scripts/breakdown.py`` on both).
+
+========================  ============  ==============  ============  ==============
+Class                     Cells, r5     Area, r5 (um2)  Cells, r7     Area, r7 (um2)
+========================  ============  ==============  ============  ==============
+synthesized logic         48,112        5,122.09        44,146        4,305.96
+registers                 5,225         2,049.29        5,225         1,904.60
+clock gates               21            5.51            27            7.09
+gain buffers              3,882         651.04          0             0
+port buffers, tie         608           46.84           608           44.54
+long-wire, slew repair    6             1.92            828           196.39
+setup repair              19            3.31            267           53.71
+hold buffers              2,787         203.17          1,046         76.25
+clock tree buffers        697           162.59          661           154.20
+CTS dummy loads           523           47.79           451           43.61
+total                     61,880        8,293.57        53,259        6,786.35
+========================  ============  ==============  ============  ==============
+
+===========================================  ==========  ==========
+Power group, bench workload at TT            Run r5      Run r7
+===========================================  ==========  ==========
+clock network                                6.130 mW    5.650 mW
+registers                                    8.174 mW    7.333 mW
+combinational                                17.371 mW   14.144 mW
+SRAMs, Liberty view                          17.586 mW   12.140 mW
+SRAMs, 4 mW each from the limits             24.000 mW   24.000 mW
+total                                        73.261 mW   63.267 mW
+===========================================  ==========  ==========
+
+.. code-block:: text
+
+   u_data0.u_macro    0.599    0.200     0.599     1.611   1.611      0.106    0.129    1.846   4.000
+   u_surv0.u_macro    0.798    0.399     0.798     2.148   2.148      0.148    0.129    2.425   4.000
+   instances.tsv sum 39.267 mW + macro addition 24.000 mW (6 x) = 63.267 mW; report.json power_mw 63.267 mW; difference -0.0000 %
+
+The power fell by 9.99 mW. The SRAM clock gates give 5.45 mW of it, since
+each macro's clock now toggles as often as its ``ce_in`` is asserted (0.599
+and 0.798 of the core clock in the SRAM rows above, ``runs/r7/breakdown_r7.txt``).
+The smaller netlist gives the rest: 3.23 mW of combinational power, most of
+it the gain buffers and the larger cells of the whole-design delay target,
+0.84 mW of registers and 0.48 mW of clock network. The synthesized cells
+stay LVT (49,198 of 49,400), where the gain-buffering pass of release 1.0.1
+had swapped most of them to RVT.
+
+Synthesis left 49,400 cells, 3,959 fewer than release 1.0.1, and the flow
+added 3,859 where it had added 8,521. Gain buffering no longer adds 3,882
+cells, and scan stitching by leaf and hold repair from global route cut the
+hold buffers from 2,787 to 1,046. Setup and electrical repair now buffer the
+nets that need it (1,095 cells, 250 um2). The least setup slack, +28.8 ps,
+is on the corrected-beat inputs, whose 650 ps budget leaves room for little
+hold delay. The branch-cost lookup is the worst register-to-register stage
+at +38.0 ps (``runs/r7/stage_table.rst``).
+
+The layout picture of run r7 is ``shp_layout.png``. The buffers that gain
+buffering spread over the ACS band and the bank channel in release 1.0.1 are
+gone, and the repair buffers that remain sit mostly by the port registers
+and on the reset distribution.
+
+4. Checks seen to fail
+======================
+
+- ``scripts/lef_compare.py`` failed on a copy of the 1.0.1 abstract with
+  ``wr_data[0]`` moved by one M4 track (``r6/lef_compare_fail.txt``).
+- ``scripts/breakdown.py`` failed on a truncated ``instances.tsv``, on an
+  ``instances.tsv`` cut at a line boundary, on a missing activity file, and
+  on limits that put the total 4.1 % off the sign-off figure.
+- The tree stage's own port-skew report showed 136.3 ps in attempt r6a and
+  52.6 ps in r6c, above the 50 ps bound.
+
+5. Unchecked
+============
+
+- The saving of the SRAM clock gate rests on the macro's Liberty view, which
+  charges the clock pin at every edge. A macro that draws no clock power
+  while disabled would save less.
+- The change to the SRAM wrapper is shown by the locked bench and the reason
+  in section 2.1, not by a formal proof.
+- ``repair_timing -recover_power`` was dropped after it had not ended in 20
+  minutes at global route in attempts r6b, r6d, r6f and r6g. Its effect on
+  power at sign-off was not measured.
+- The tree stage balances port skew at SS only. Sign-off met it at every
+  corner.

@@ -76,6 +76,7 @@ FLOW_CLASSES = [
     (r"input\d+$|output\d+$", "port buffers"),
     (r"gain\d+$", "gain buffers"),
     (r"wire\d+$", "long-wire buffers"),
+    (r"load_slew\d+$", "slew repair buffers"),
     (r"(rebuffer|split|clone)\d+$", "setup repair"),
     (r"hold\d+$", "hold buffers"),
     (r"clkbuf_core_clk_tap", "ECO clock taps"),
@@ -90,7 +91,7 @@ CLASS_ORDER = (["synthesized logic", "registers", "clock gates", "ties"]
                + [label for _, label in FLOW_CLASSES]
                + ["macros", "taps", "fill and decap"])
 CLOCK_CLASSES = {"clock gates", "clock tree buffers", "SRAM clock buffers", "ECO clock taps", "CTS dummy loads"}
-DATA_CLASSES = {"synthesized logic", "ties", "port buffers", "gain buffers", "long-wire buffers",
+DATA_CLASSES = {"synthesized logic", "ties", "port buffers", "gain buffers", "long-wire buffers", "slew repair buffers",
                 "setup repair", "hold buffers", "ECO slew buffers", "ECO hold buffers"}
 
 
@@ -636,7 +637,7 @@ def main():
     gate_rows = []
     roots = collections.Counter(clocked[inst][0] for inst in registers if clocked[inst][1] is None)
     gated = sum(len(behind[gate]) for gate in behind if gate is not None)
-    for gate in sorted(gate for gate in behind if gate is not None):
+    for gate in sorted(gate for gate in behind if gate is not None and behind[gate]):
         enable = activity_of(activity, f"{gate}.ENA")
         gated_rate = activity_of(activity, f"{gate}.GCLK")[0]
         source_rate = activity_of(activity, f"{gate}.CLK")[0]
@@ -644,7 +645,7 @@ def main():
         gate_rows.append([gate.replace(".u_icg", ""), clocked[behind[gate][0]][0],
                           ", ".join(f"{name} {count}" for name, count in mix.most_common()), len(behind[gate]),
                           enable[1], gated_rate / source_rate if source_rate else float("nan")])
-    idle_gates = [inst for inst, kind in kinds.items() if kind == "clock gates" and inst not in behind]
+    idle_gates = sorted(inst for inst, kind in kinds.items() if kind == "clock gates" and not behind.get(inst))
     for root, count in sorted(roots.items()):
         gate_rows.append([f"(no gate, {root})", root, "", count, float("nan"), 1.0])
     table("Registers by clock gate (open: ENA duty, and GCLK toggles over the gate's CLK toggles, bench workload)",

@@ -9,9 +9,9 @@ inverse returns the user data from the decoders' corrected beats. The block is
 hardened flat on ASAP7 at 1.0 GHz as sign-off level `shp`, with six
 256x128 SRAMs, and is configured over AHB-Lite on a 400 MHz fabric clock.
 
-<img src="runs/shp_layout.png" width="300" alt="shp_top layout, run r4">
+<img src="runs/shp_layout.png" width="300" alt="shp_top layout, run r7">
 
-Routed layout of run r4: macros dark blue, standard cells grey, buffers
+Routed layout of run r7: macros dark blue, standard cells grey, buffers
 orange, M7 signal wires green. Data flows west to east: write ports, the
 `u_data0/1` column, the bank channel, `u_data2/3`, the ACS band, the survivor
 column and the east ports.
@@ -20,29 +20,29 @@ column and the east ports.
 
 The releases are given in the following table, each with the run that
 signed it off. Release 1.0 was built at e35c275 and signed off at 709a4dd,
-one commit later, as `runs/r4_release.rst` records. Release 1.0.1 was built
-and signed off by one command at its own commit.
+one commit later, as `runs/r4_release.rst` records. Releases 1.0.1 and 1.1
+were built and signed off by one command at their own commits.
 
 | Release | Commit | Run | Change |
 |---|---|---|---|
 | 1.0 | 709a4dd | r4 (`runs/r4_release.rst`) | first signed-off layout, views and integration notes |
 | 1.0.1 | 09277db | r5 (`runs/r5_release.rst`) | timing models with sign-off variation, models of `shift`, electrical limits, view check at every port; layout unchanged |
+| 1.1 (candidate) | the commit of this README | r7 (record run), release run r8 to follow | area and power recovery in the same footprint and pins: SRAM clocks gated, delay target on the branch-cost cone only, no gain buffering, scan chains stitched by clock leaf, port skew met by the clock tree stage; new layout, abstract and timing models |
 
-Release 1.0.1 keeps the layout of 1.0. Run r5, one uninterrupted
-`make signoff SIGNOFF_FLAGS=--release` in a clean checkout of 09277db, rebuilt
-every checkpoint up to `11_eco` equal byte for byte to run r4's and gave
-SIGNOFF PASS at level `shp` with the release bars, every project script
-passing. What changed is the timing models. Release 1.0 wrote them with OpenSTA's `write_timing_model`, which
-drops every derate while it runs, so they read up to 54 ps more slack than
-sign-off at the ports (`runs/r5_timing_models.rst`). The models now take the
-derated figure of the worst path through each arc, count every arc from the
-block's pin, carry an early clock-to-output arc of their own and state the
-sign-off slew and load as `max_transition` and `max_capacitance`. Models of
-`shift` time the scan ports, `scan_en` against both clocks. The view check
-compares every signal port of all four models, setup and hold, with flat
-timing of the signed-off database, and fails where a model reads better than
-it by more than 1 ps. It failed on every timed port of the 1.0 models and
-passed on these.
+An earlier release is rebuilt from its own commit. In a clean clone placed
+beside the locked files, `git checkout COMMIT` and one
+`make signoff SIGNOFF_FLAGS=--release` rebuild its layout and views from
+committed files and sign them off. The release run of 1.0.1 rebuilt every checkpoint of 1.0 byte for byte
+(`runs/r5_release.rst`).
+
+Release 1.1 keeps the die, the outline and every pin of 1.0.1, so a chip
+that integrated 1.0.1 takes it with no floorplan change. `flow/pins.tcl`
+holds the pins of 1.0.1, and `make lef-compare`, which every sign-off run
+calls, compares the new abstract with 1.0.1's and passed (623 pins and the
+outline equal). The layout inside is new. The timing models and the abstract
+of 1.1 must be used together with it. What changed and why is recorded in
+`runs/r6_recovery.rst`, and the integrator's side in *shp_top Integration
+Notes*, section 9.
 
 The hand-off views are the following.
 
@@ -55,8 +55,8 @@ The hand-off views are the following.
 | routed netlist | `build/shp/views/shp_top.v` | `flow/eco.tcl` |
 | SPEF, SS and FF | `build/shp/views/shp_top_ss.spef`, `shp_top_ff.spef` | `flow/eco.tcl` (one set of RC rules) |
 | constraints | `build/shp/views/shp_top_{func,shift}_{ss,ff}.sdc`, `constraints/` | `flow/views.tcl` |
-| stage table | `build/shp/views/stage_table.rst`, excerpt in `runs/r4/` | `scripts/stage_table.tcl` |
-| fanout report | `build/shp/views/fanout.txt`, excerpt in `runs/r4/` | `scripts/fanout.tcl` |
+| stage table | `build/shp/views/stage_table.rst`, excerpt in `runs/r7/` | `scripts/stage_table.tcl` |
+| fanout report | `build/shp/views/fanout.txt` | `scripts/fanout.tcl` |
 
 The sign-off command's `rebuilt` check compares the committed LEF and Liberty
 with the ones that each sign-off run builds. *shp_top Integration Notes*
@@ -65,63 +65,77 @@ section 8 of it says which model the chip uses in which mode.
 
 ## Targets and results
 
-The targets are the specification's limits (`signoff/shp.limits.toml`,
-locked). Every figure below comes from run r4 (built at commit e35c275,
-released at 709a4dd, design commit a00825e), signed off by `signoff` 1.6d
-(figures in `runs/signoff.csv`). Run r5, the release run of 1.0.1 at commit
-09277db, rebuilt the same layout byte for byte and met the same figures. A row
-that names another source says so.
+The targets of release 1.1 are given in the following table with the figures
+of release 1.0.1 beside them. The 1.1 figures come from run r7 (commit
+821f380, design commit 821f380), which recorded them in `runs/signoff.csv` with the
+sign-off command, and run r8, the release run, is to rebuild the same
+layout. Rows that name a script come from the project's own scripts on
+the same database.
 
-| Target | Limit | Measured (r4) | Met |
+| Figure | Release 1.0.1 (run r5) | Target of 1.1 | Release 1.1 (run r7) | Met |
+|---|---|---|---|---|
+| Setup, SS, `func` | +32.5 ps | at least +20 ps | +28.8 ps | yes |
+| Hold, FF, both modes | +3.9 ps | at least +3.9 ps | +4.9 ps | yes |
+| Synthesized cells | 53,359 | at most 50,000 | 49,400 | yes |
+| Placed standard cells, taps apart | 61,880 | at most 55,000 | 53,259 | yes |
+| Cell area | 8,294 um² | at most 7,500 um² | 6,786 um² | yes |
+| Starting utilization, frozen outline | 56.39 % | aim 54 %, at most 55 % | 54.77 % (`scripts/utilization.tcl`) | yes |
+| Power, bench workload, TT | 73.26 mW | at most 70.0 mW | 63.27 mW | yes |
+| Port-register skew, SS | 25.7 ps, with an ECO clock chain | at most 50 ps from the tree stage, no ECO clock buffer | 22.8 ps at the tree stage, 16.5 ps signed off, no clock buffer in the ECO round | yes |
+
+The specification's limits (`signoff/shp.limits.toml`, locked) are given in
+the following table with the figures of run r7.
+
+| Target | Limit | Measured (r7) | Met |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, func | 1,000 ps | setup slack +32.5 ps (closure goal +20 ps) | yes |
-| Hold at SS and FF, both modes | 0 ps | +3.9 ps (FF), +12.5 ps (SS) | yes |
+| Core clock, SS 0.63 V 100 C, func | 1,000 ps | setup slack +28.8 ps (closure goal +20 ps) | yes |
+| Hold at SS and FF, both modes | 0 ps | +4.9 ps (FF), +6.0 ps (SS) | yes |
 | Fabric clock | 2,500 ps | no path below the slack above | yes |
-| Shift mode, both clocks | 10 ns | setup +472.6 ps, hold +3.9 ps | yes |
+| Shift mode, both clocks | 10 ns | setup +521.5 ps, hold +4.9 ps | yes |
 | Throughput | 15 bits per lane per cycle | 15.0 (120 at 8 lanes), bench workload | yes |
 | Lanes | 7 to 8 | 8 | yes |
 | Latency, write to shaped output | at most 528, identical | 520 for every beat of every bench run | yes |
-| Static IR drop, 4 mW per SRAM | 2 % per rail | 0.99 % (6.9 mV) | yes |
-| SLVT share | at most 28 % | 0.38 % (`scripts/slvt_share.tcl`) | yes |
-| Distribution fanout | 16 loads, clones named | 14 loads, all named (`scripts/fanout.tcl`) | yes |
+| Static IR drop, 4 mW per SRAM | 2 % per rail | 0.86 % (6.0 mV) | yes |
+| SLVT share | at most 28 % | 0.91 % (`scripts/slvt_share.tcl`) | yes |
+| Distribution fanout | 16 loads, clones named | 13 loads, all named (`scripts/fanout.tcl`) | yes |
 | Outline | die 27,440 to 27,450 um², rectangle 1.4:1 | 140.40 x 195.48 um (27,445 um²), core 138.24 x 193.32 um | yes |
-| Starting utilization | 54 % | 54 % at the freeze; 56.39 % for this netlist in the frozen outline (+2.4 points from the 700 ps ABC target, `runs/r3_closure.rst`) | moved, recorded |
-| Clock-pin slew (ASAP7, TT) | 60 ps | 22.8 ps | yes |
-| Port-register skew (ASAP7) | 50 ps | 25.7 ps (SS) | yes |
-| Placed cells | about 50,000 | 61,880 routed, 53,359 synthesized; the ceiling is 100,000 | above the plan |
+| Starting utilization | 54 % | 54.77 % for this netlist in the frozen outline | yes |
+| Clock-pin slew (ASAP7, TT) | 60 ps | 26.6 ps | yes |
+| Port-register skew (ASAP7) | 50 ps | 16.5 ps (SS) | yes |
+| Placed cells | about 50,000 | 53,259 routed, 49,400 synthesized; the ceiling is 100,000 | yes |
 | DRC, LVS, routing | clean | 0 markers beyond stock rules, LVS pass, 0 router violations | yes |
-| Stage table | reported | `runs/r4/stage_table.rst`; least slack +32.5 ps, branch-cost lookup | yes |
-| Coverage, mutants | (project) | 100 % lines, 99.0 % branches; 93 % of mutants, 100 % of control mutants | yes |
-| Liberty at SS and FF, both modes | (project) never better than sign-off by over 1 ps | 4,852 port checks, each equal to flat timing within 0.01 ps (models 1.0.1, `runs/r5/view_check.txt`) | yes |
+| Stage table | reported | `runs/r7/stage_table.rst`; least register-to-register slack +38.0 ps, branch-cost lookup; +28.8 ps on the corrected-beat inputs | yes |
+| Coverage, mutants | (project) | 100 % lines, 99.0 % branches; 93 % of mutants, 100 % of control mutants, locked bench | yes |
+| Liberty at SS and FF, both modes | (project) never better than sign-off by over 1 ps | 4,852 port checks, each equal to flat timing to the report's 0.1 ps (models 1.1, `runs/r7/view_check.txt`) | yes |
 
 ## What is closed and what is open
 
-Level `shp` is signed off and released as 1.0.1: run r5 gave SIGNOFF PASS
-with the release bars in one uninterrupted `make signoff` from a clean
-checkout of 09277db, and the project's own scripts passed on the same
-database, the view check at every port among them (`runs/r5_release.rst`).
+Release 1.1 is a candidate at this commit. Run r7 gave SIGNOFF PASS at level
+`shp` with every project script passing and recorded its figures in
+`runs/signoff.csv`. The release run, one uninterrupted `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of this commit, is run r8.
+Release 1.0.1 (commit 09277db, run r5) is the signed-off release until then.
 `signoff/pending` holds no row.
 
 Closed: specification and interface documents, reference model, RTL,
 self-checking bench, constraints by mode, the flow to GDS with a scripted ECO
 round, hand-off views and integration notes, the setup margin of the
-branch-cost stage (goal +20 ps, `runs/r3_closure.rst`), timing models of both
-modes that reproduce sign-off at every port (`runs/r5_timing_models.rst`),
-and an uninterrupted release run from a clean checkout (run r5).
+branch-cost stage (goal +20 ps), timing models of both modes that reproduce
+sign-off at every port, uninterrupted release runs from clean checkouts, and
+the area and power recovery of release 1.1, every target of which is met
+(`runs/r6_recovery.rst`).
 
 Open and known weaknesses:
 
-- Hold at FF closes with +3.9 ps, the thinnest margin of the block. The
-  chip's flat timing can read hold inside a block a few picoseconds worse.
-- Setup closes with +32.5 ps at SS on the branch-cost lookup, above the
-  closure goal of +20 ps. The 700 ps ABC target that bought it raised the
-  synthesized cells by 12.7 %, so the block has 61,880 placed cells against
-  the plan's 50,000, and the starting utilization in the frozen outline is
-  56.39 % against the 54 % of the freeze (`runs/r3_closure.rst`).
+- Hold at FF closes with +4.9 ps, the thinnest margin of the block, on the
+  fabric inputs. The chip's flat timing can read hold inside a block a few
+  picoseconds worse.
 - Every path through an SRAM is an estimate: the macro has a typical-only
   Liberty view, timed with a 10 % derate, and its power is the 4 mW of the
-  specification. The static drop and the power figures rest on it too. No
-  worst port path of the timing models passes through an SRAM.
+  specification plus the Liberty view's clock-pin energy. The SRAM clock gate
+  saves that energy in idle cycles, about 5.4 mW of the power figure,
+  which a real macro that draws no clock power while disabled would not
+  give. The static drop rests on the same estimate.
 - The timing models equal sign-off at its own boundary, the `BUFx2` driver
   and the 4 fF load. Their setup and hold arcs are scalars found at the
   sign-off slew, so a pin driven much harder needs a few picoseconds of hold
@@ -132,12 +146,15 @@ Open and known weaknesses:
   holds it. No chip floorplan or router has read the LEF.
 - Two mutants survive, both argued equivalent. RTL assertions check their
   premises in every bench run (`runs/mutant_assertions.rst`), but the mutation
-  runs simulate without assertions, so the mutants stay survivors.
-- Attempt r3c (tight ABC target on the branch-cost cone only) was stopped
-  after routing at +12.9 ps and never went through the ECO round.
-- The core reset synchronizer needed a clock tap of its own in the ECO round
-  to meet the port-register skew (`runs/r3_closure.rst`). The tree builder
-  still puts it on a far leaf.
+  runs simulate without assertions, so the mutants stay survivors. The SRAM
+  clock gate added no surviving mutant.
+- The change to the SRAM wrapper was shown by the locked bench and a reason
+  in the specification's terms, not by a formal proof, because the gated and
+  ungated macro clocks are not equivalent cycle by cycle.
+- The clock tree's free subtree and its gated subtrees scale differently
+  between corners, so a register on one can lead the mean at SS and trail
+  it at FF. Port skew is met at every corner with room (sign-off `clocks`),
+  but the tree stage balances at SS only.
 
 ## Using it
 
