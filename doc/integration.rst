@@ -15,12 +15,13 @@ AHB-Lite on a 400 MHz fabric clock. The ports and registers are specified in
 Figures marked "run r6" come from the signed-off database of run r6 (stage
 ``11_eco``) and from its sign-off reports and project scripts. Run r6 built
 the layout in a clean checkout and gave SIGNOFF PASS, with every project
-script passing. Run r7 repeated only its ECO round, with 8 ps of hold margin
-in place of 5 ps, and its views and sign-off (design commit 821f380).
-Figures marked "run r7" come from that database, which is the one of
-release 1.1. The ECO round of run r7 added 14 hold buffers to the run r6
-database and changed nothing else, so the figures of run r6 on the clock
-tree, the pins, the grid and the scan chains hold for it. Figures of the
+script passing. Run r7 repeated only the ECO round on the final database of
+run r6, with 8 ps of hold margin in place of 5 ps, and then its views and
+sign-off (design commit 821f380). Figures marked "run r7" come from that
+database, which is the one of release 1.1. Its ECO round added 14 hold
+buffers and resized 44 cells, where that of run r6 had added 3 and resized
+3, and it left the clock tree, the pins, the grid and the scan chains as
+they were, so the figures of run r6 on those hold for release 1.1. Figures of the
 timing models and the view check are marked "models 1.1" and come from the
 views of run r7. Figures marked "run r4" or "models 1.0.1" belong to release
 1.0.1, whose layout is that of run r4.
@@ -55,7 +56,7 @@ models (section 8.4).
 The changes that an integrator sees are the following.
 
 - Views. The timing models and the abstract are new, derived by the method
-  of 1.0.1 (section 8.3) from the run r6 database. They must be used as one
+  of 1.0.1 (section 8.3) from the run r7 database. They must be used as one
   set with the GDS, netlist and SPEF of release 1.1. Models 1.0.1 do not
   describe the new layout, because the clock tree paths, the pin
   capacitances and the input slew limits have all changed (sections 4
@@ -167,7 +168,7 @@ over the block. The chip's M8 must stay outside the outline.
 
 The block's static drop was analysed with ideal supplies over the whole length
 of its M9 pins, at the typical corner (0.7 V), and with 4 mW for each SRAM. The
-following table gives the result (run r6, sign-off ``ir`` and ``power``
+following table gives the result (run r7, sign-off ``ir`` and ``power``
 checks).
 
 ==================================  =====================================
@@ -436,7 +437,7 @@ Pins                                           SS               FF
 ``cor_data``, ``cor_valid``, ``cor_first``     9.2 to 15.9 ps   4.8 to 7.9 ps
 AHB inputs with arcs                           9.3 to 12.4 ps   4.9 to 6.3 ps
 ``core_rst_n``, ``fab_rst_n``                  9.6, 13.5 ps     5.0, 6.9 ps
-``scan_in``, ``scan_en``                       9.7 to 19.4 ps   5.1 to 10.6 ps
+``scan_in``, ``scan_en``                       9.9 to 19.4 ps   5.2 to 10.6 ps
 ``scan_mode``, held in both modes              213.2 ps         100.2 ps
 =============================================  ===============  ===============
 
@@ -520,7 +521,7 @@ reader warning, on a model or flat session that is missing, on a port that is
 timed on one side only, and on a ``max_transition`` or ``max_capacitance``
 violation in the top with the sign-off drivers and loads.
 
-The result on the models 1.1 against the run r6 database is given in the
+The result on the models 1.1 against the run r7 database is given in the
 following table, beside that of the models of release 1.0 against the run r4
 database (*Timing models of release 1.0.1*). Pessimism is the flat slack less
 the model's slack, so a negative figure means that the model reads better
@@ -536,7 +537,7 @@ shift   FF      1,212        0.0 ps at every check   no model
 ======  ======  ===========  ======================  =====================================
 
 Every port check of the models 1.1 equals the flat layout within 0.01 ps
-(run r6), as every check of the models 1.0.1 did on the run r4 database, so
+(run r7, ``ports.tsv`` of the view check), as every check of the models 1.0.1 did on the run r4 database, so
 no edge has a pessimism above 20 ps to explain. The models reproduce
 sign-off at its own boundary, because every arc was derived from it. Any
 pessimism that a chip sees comes from its own drivers, loads and derates.
@@ -550,13 +551,13 @@ The following rest on estimates:
 - Paths through an SRAM use its typical-only Liberty view with a 10 % derate.
   This holds for the flat timing with the netlist, SPEF and constraints, and
   for the stage table rows that start or end at a bank. No worst port path of
-  any model starts or ends at an SRAM (models 1.1, view check of run r6), so
+  any model starts or ends at an SRAM (models 1.1, view check of run r7), so
   no arc of the models rests on the SRAM's view.
 - Power and static drop take the specification's 4 mW for each SRAM, added
   to the energy that the SRAM's Liberty model charges, most of it at
   the clock pin. Since release 1.1 the clock gate of each SRAM stops that
   pin in every cycle without chip enable, and the model's SRAM figure falls
-  from 17.6 mW (run r5) to 12.1 mW (run r6). A real SRAM may draw no clock
+  from 17.6 mW (run r5) to 12.1 mW (run r7). A real SRAM may draw no clock
   energy while it is disabled even without the gate, so this part of the
   saving, 5.4 mW of the 10.0 mW, rests on the model.
 - The models equal sign-off at its drivers, loads and derates. A chip with
