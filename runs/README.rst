@@ -22,6 +22,17 @@ r3     11_eco      +32.5         0           +3.9       0         0          8,2
 r4     11_eco      +32.5         0           +3.9       0         0          8,294 um2   ``r4_release.rst``
 r5a    11_eco      +32.5         0           +3.9       0         0          8,294 um2   ``r5_release.rst``
 r5     11_eco      +32.5         0           +3.9       0         0          8,294 um2   ``r5_release.rst``
+r6a    6_place     +17.5 [1]     0           not run    not run   not run    not run     ``r6_recovery.rst``
+r6b    7_cts       -3.4 [2]      -3.4        -3.3 [2]   not run   not run    7,614 um2   ``r6_recovery.rst``
+r6c    8_grt       -26.3 [2]     -217.7      -52.8 [2]  0         not run    6,696 um2   ``r6_recovery.rst``
+r6d    7_cts       -18.9 [2]     -128.6      -16.4 [2]  not run   not run    6,815 um2   ``r6_recovery.rst``
+r6e    8_grt       -12.1 [2]     -64.9       +6.6 [2]   0         not run    6,825 um2   ``r6_recovery.rst``
+r6f    7_cts       +32.7 [2]     0           -1.1 [2]   not run   not run    6,754 um2   ``r6_recovery.rst``
+r6g    8_grt       +13.5 [2]     0           +5.9 [2]   0         not run    6,785 um2   ``r6_recovery.rst``
+r6h    8_grt       +13.2 [2]     0           +9.9 [2]   0         not run    6,784 um2   ``r6_recovery.rst``
+r6i    10_final    +17.1 [2]     0           -3.1 [2]   0         0 [3]      6,785 um2   ``r6_recovery.rst``
+r6     11_eco      +28.8         0           +3.2       0         0          6,786 um2   ``r6_recovery.rst``
+r7     11_eco      +28.8         0           +4.9       0         0          6,786 um2   ``r6_recovery.rst``
 =====  ==========  ============  ==========  =========  ========  =========  ==========  ==========================
 
 [1] With ideal clocks, before the clock tree.
@@ -44,6 +55,14 @@ clean checkout of commit 09277db. Both rebuilt every checkpoint equal to
 r4's byte for byte and gave SIGNOFF PASS. r5a ran where the sign-off command
 could not find the locked limits to compare, so r5 repeated it with that
 check in, and is the release run.
+
+Attempts r6a to r6i of release 1.1 were judged at placement, the tree stage
+and global route, and r6i was routed (``r6_recovery.rst``). Run r6 built the
+candidate in a clean checkout and gave SIGNOFF PASS with hold +3.2 ps at FF,
+below the +3.9 ps of release 1.0.1. Run r7 repeated its ECO round with more
+hold margin, gave SIGNOFF PASS and recorded the figures of release 1.1 in
+``runs/signoff.csv``. Cell area in r6 and r7 is 6,786 um2 for 53,248 and
+53,259 placed cells.
 
 The timing models of release 1.0.1 were derived on the r4 database in the
 working build, which no flow stage rebuilt, and checked against it at every
