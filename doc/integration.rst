@@ -21,7 +21,9 @@ sign-off (design commit 821f380). Figures marked "run r7" come from that
 database, which is the one of release 1.1. Its ECO round added 14 hold
 buffers and resized 44 cells, where that of run r6 had added 3 and resized
 3, and it left the clock tree, the pins, the grid and the scan chains as
-they were, so the figures of run r6 on those hold for release 1.1. Figures of the
+they were, so the figures of run r6 on those hold for release 1.1. Run r8,
+the release run of commit f6a0e55, rebuilt the layout and the views of
+run r7 from a clean checkout. Figures of the
 timing models and the view check are marked "models 1.1" and come from the
 views of run r7. Figures marked "run r4" or "models 1.0.1" belong to release
 1.0.1, whose layout is that of run r4.

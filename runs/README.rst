@@ -33,6 +33,7 @@ r6h    8_grt       +13.2 [2]     0           +9.9 [2]   0         not run    6,7
 r6i    10_final    +17.1 [2]     0           -3.1 [2]   0         0 [3]      6,785 um2   ``r6_recovery.rst``
 r6     11_eco      +28.8         0           +3.2       0         0          6,786 um2   ``r6_recovery.rst``
 r7     11_eco      +28.8         0           +4.9       0         0          6,786 um2   ``r6_recovery.rst``
+r8     11_eco      +28.8         0           +4.9       0         0          6,786 um2   ``r8_release.rst``
 =====  ==========  ============  ==========  =========  ========  =========  ==========  ==========================
 
 [1] With ideal clocks, before the clock tree.
@@ -61,7 +62,9 @@ and global route, and r6i was routed (``r6_recovery.rst``). Run r6 built the
 candidate in a clean checkout and gave SIGNOFF PASS with hold +3.2 ps at FF,
 below the +3.9 ps of release 1.0.1. Run r7 repeated its ECO round with more
 hold margin, gave SIGNOFF PASS and recorded the figures of release 1.1 in
-``runs/signoff.csv``. Cell area in r6 and r7 is 6,786 um2 for 53,248 and
+``runs/signoff.csv``. Run r8 is the release run of 1.1, one ``make signoff``
+with the release bars in a clean checkout of f6a0e55. It gave SIGNOFF PASS
+and rebuilt the layout, netlist and views of r7 (``r8_release.rst``). Cell area in r6 and r7 is 6,786 um2 for 53,248 and
 53,259 placed cells.
 
 The timing models of release 1.0.1 were derived on the r4 database in the

@@ -400,3 +400,14 @@ and on the reset distribution.
   power at sign-off was not measured.
 - The tree stage balances port skew at SS only. Sign-off met it at every
   corner.
+
+6. Release
+==========
+
+Release 1.1 is commit f6a0e55, which holds the views and ``runs/signoff.csv``
+of run r7. Run r8, one uninterrupted ``make signoff SIGNOFF_FLAGS=--release``
+in a clean checkout of it beside the locked files, gave SIGNOFF PASS with 31
+checks and every project script passing, and rebuilt the layout, netlist and
+views of run r7 (``r8_release.rst``). The abstract's outline and pins equal
+those of release 1.0.1 in both runs (``r8/lef_compare.txt``), and ``.ci/run``
+passed 7 of 7 steps in a clean clone of f6a0e55 in 12.5 minutes.

@@ -27,13 +27,14 @@ were built and signed off by one command at their own commits.
 |---|---|---|---|
 | 1.0 | 709a4dd | r4 (`runs/r4_release.rst`) | first signed-off layout, views and integration notes |
 | 1.0.1 | 09277db | r5 (`runs/r5_release.rst`) | timing models with sign-off variation, models of `shift`, electrical limits, view check at every port; layout unchanged |
-| 1.1 (candidate) | the commit of this README | r7 (record run), release run r8 to follow | area and power recovery in the same footprint and pins: SRAM clocks gated, delay target on the branch-cost cone only, no gain buffering, scan chains stitched by clock leaf, port skew met by the clock tree stage; new layout, abstract and timing models |
+| 1.1 | f6a0e55 | r8 (`runs/r8_release.rst`) | area and power recovery in the same footprint and pins: SRAM clocks gated, delay target on the branch-cost cone only, no gain buffering, scan chains stitched by clock leaf, port skew met by the clock tree stage; new layout, abstract and timing models |
 
 An earlier release is rebuilt from its own commit. In a clean clone placed
 beside the locked files, `git checkout COMMIT` and one
 `make signoff SIGNOFF_FLAGS=--release` rebuild its layout and views from
 committed files and sign them off. The release run of 1.0.1 rebuilt every checkpoint of 1.0 byte for byte
-(`runs/r5_release.rst`).
+(`runs/r5_release.rst`), and that of 1.1 rebuilt the layout, netlist,
+parasitics and views of run r7 (`runs/r8_release.rst`).
 
 Release 1.1 keeps the die, the outline and every pin of 1.0.1, so a chip
 that integrated 1.0.1 takes it with no floorplan change. `flow/pins.tcl`
@@ -68,8 +69,8 @@ section 8 of it says which model the chip uses in which mode.
 The targets of release 1.1 are given in the following table with the figures
 of release 1.0.1 beside them. The 1.1 figures come from run r7 (commit
 821f380, design commit 821f380), which recorded them in `runs/signoff.csv` with the
-sign-off command, and run r8, the release run, is to rebuild the same
-layout. Rows that name a script come from the project's own scripts on
+sign-off command, and run r8, the release run of commit f6a0e55, rebuilt
+the same layout, netlist and views. Rows that name a script come from the project's own scripts on
 the same database.
 
 | Figure | Release 1.0.1 (run r5) | Target of 1.1 | Release 1.1 (run r7) | Met |
@@ -110,12 +111,14 @@ the following table with the figures of run r7.
 
 ## What is closed and what is open
 
-Release 1.1 is a candidate at this commit. Run r7 gave SIGNOFF PASS at level
-`shp` with every project script passing and recorded its figures in
-`runs/signoff.csv`. The release run, one uninterrupted `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of this commit, is run r8.
-Release 1.0.1 (commit 09277db, run r5) is the signed-off release until then.
-`signoff/pending` holds no row.
+Level `shp` is signed off and released as 1.1: run r8 gave SIGNOFF PASS
+with the release bars in one uninterrupted `make signoff` from a clean
+checkout of f6a0e55, and the project's own scripts passed on the same
+database, the view check at every port and the comparison of the abstract
+with 1.0.1 among them (`runs/r8_release.rst`). Run r7 recorded the figures in
+`runs/signoff.csv`. `signoff/pending` holds no row. The README, run records
+and integration notes were completed in later commits, which change no file
+that the flow reads.
 
 Closed: specification and interface documents, reference model, RTL,
 self-checking bench, constraints by mode, the flow to GDS with a scripted ECO
@@ -165,6 +168,7 @@ with a checkpoint database each, driven by `make` at a pinned 8 threads:
     make cts grt route final gds eco     # back end, to 11_eco.odb and 11_eco.gds
     make views                           # hand-off views of the signed-off stage (11_eco)
     make view-check                      # LEF and every timing model against flat timing, every port
+    make lef-compare                     # outline and pins of the LEF against release 1.0.1
     make signoff                         # all of the above, the sign-off command, own scripts, view check
     make ci                              # the test command: every landing's checks
 
