@@ -43,7 +43,7 @@ calls, compares the new abstract with 1.0.1's and passed (623 pins and the
 outline equal). The layout inside is new. The timing models and the abstract
 of 1.1 must be used together with it. What changed and why is recorded in
 `runs/r6_recovery.rst`, and the integrator's side in *shp_top Integration
-Notes*, section 9.
+Notes*, section 1.1.
 
 The hand-off views are the following.
 
@@ -149,8 +149,8 @@ Open and known weaknesses:
   holds it. No chip floorplan or router has read the LEF.
 - Two mutants survive, both argued equivalent. RTL assertions check their
   premises in every bench run (`runs/mutant_assertions.rst`), but the mutation
-  runs simulate without assertions, so the mutants stay survivors. The SRAM
-  clock gate added no surviving mutant.
+  runs simulate without assertions, so the mutants stay survivors. The
+  mutation run of release 1.1 left the same two survivors as that of 1.0.1.
 - The change to the SRAM wrapper was shown by the locked bench and a reason
   in the specification's terms, not by a formal proof, because the gated and
   ungated macro clocks are not equivalent cycle by cycle.
@@ -158,6 +158,13 @@ Open and known weaknesses:
   between corners, so a register on one can lead the mean at SS and trail
   it at FF. Port skew is met at every corner with room (sign-off `clocks`),
   but the tree stage balances at SS only.
+- From the global-route stage on, the `.odb` checkpoints of the release run
+  differ in their bytes from those of run r7, while their DEF, netlist,
+  parasitics and GDS are equal. The cause was not looked into.
+- Not tried for release 1.1: power recovery by downsizing (it had not ended
+  in 20 minutes at global route), smaller clock tree buffers (the tree draws
+  5.3 mW), and gating the 716 fabric-domain registers that run on `fab_clk`
+  unconditionally.
 
 ## Using it
 
