@@ -505,7 +505,8 @@ shadow load or while the fabric reset is seen in the core.
 Each SRAM wrapper has a gate of its own, enabled by the chip enable that
 drives ``ce_in``. The macro's clock pin draws 1.345 pJ at every edge in the
 Liberty view, whether ``ce_in`` is high or not, and the data banks are enabled
-in 60 % of the cycles of the bench workload and the survivor banks in 80 %.
+in 60 % of the cycles of the bench workload and the survivor banks in 80 %
+(run r5, ``scripts/breakdown.py``).
 The gate needs no reset term, because the macros hold no state that a reset
 must clear.
 
