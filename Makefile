@@ -27,6 +27,7 @@ export YOSYS_MAX_THREADS := 8
 # power grid   pdn        4_pdn.odb                    flow/pdn.tcl
 # global place gpl        5_gpl.odb (chains stitched)  flow/global_place.tcl
 # placement    place      6_place.odb                  flow/detail_place.tcl
+# spare cells  spares     6_spares.odb                 flow/spares.tcl
 #
 # Reports go to $(BUILD_DIR)/reports and logs to $(BUILD_DIR)/logs. Each stage
 # depends on a hash of its scripts, the settings and the sources, so a file
@@ -47,7 +48,7 @@ OPENROAD_RUN  := $(OPENROAD) -no_init -no_splash -exit
 TIMED         := /usr/bin/time -f "%C: %e s, %M KB" -a -o $(BUILD_DIR)/logs/times.txt
 CONSTRAINTS   := constraints/func.sdc constraints/shift.sdc constraints/shp_ports.tcl
 
-.PHONY: synth scan floorplan pdn gpl place check-floorplan clean-flow
+.PHONY: synth scan floorplan pdn gpl place spares check-floorplan clean-flow
 
 synth:     $(BUILD_DIR)/1_synth.v
 scan:      $(BUILD_DIR)/2_scan.odb
@@ -55,6 +56,7 @@ floorplan: $(BUILD_DIR)/3_floorplan.odb
 pdn:       $(BUILD_DIR)/4_pdn.odb
 gpl:       $(BUILD_DIR)/5_gpl.odb
 place:     $(BUILD_DIR)/6_place.odb
+spares:    $(BUILD_DIR)/6_spares.odb
 
 # Content hash of a stage's inputs, rewritten only when it changes.
 $(BUILD_DIR)/hash/%.md5: FORCE
@@ -68,6 +70,7 @@ $(BUILD_DIR)/hash/floorplan.md5: flow/floorplan.tcl flow/pins.tcl flow/common.tc
 $(BUILD_DIR)/hash/pdn.md5:       flow/pdn.tcl flow/common.tcl $(FLOW_COMMON)
 $(BUILD_DIR)/hash/gpl.md5:       flow/global_place.tcl flow/common.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 $(BUILD_DIR)/hash/place.md5:     flow/detail_place.tcl flow/common.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+$(BUILD_DIR)/hash/spares.md5:    flow/spares.tcl flow/spare_cells.tcl flow/common.tcl $(FLOW_COMMON)
 
 # The kit's Liberty files are unpacked at run time, never copied into the tree.
 $(BUILD_DIR)/lib/%.lib:
@@ -93,6 +96,9 @@ $(BUILD_DIR)/5_gpl.odb: $(BUILD_DIR)/4_pdn.odb $(BUILD_DIR)/hash/gpl.md5
 
 $(BUILD_DIR)/6_place.odb: $(BUILD_DIR)/5_gpl.odb $(BUILD_DIR)/hash/place.md5
 	$(TIMED) $(OPENROAD_RUN) flow/detail_place.tcl > $(BUILD_DIR)/logs/6_place.log 2>&1 || { tail -30 $(BUILD_DIR)/logs/6_place.log; exit 1; }
+
+$(BUILD_DIR)/6_spares.odb: $(BUILD_DIR)/6_place.odb $(BUILD_DIR)/hash/spares.md5
+	$(TIMED) $(OPENROAD_RUN) flow/spares.tcl > $(BUILD_DIR)/logs/6_spares.log 2>&1 || { tail -30 $(BUILD_DIR)/logs/6_spares.log; exit 1; }
 
 # Floorplan and scan targets, held against the globally placed database, in
 # which only taps and scan chains have been added to the synthesized cells.

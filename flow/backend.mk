@@ -28,7 +28,7 @@ VIEWS := $(VIEW_MODELS) \
          $(addprefix $(VIEW_DIR)/$(DESIGN_TOP), .gds .v _ss.spef _ff.spef) \
          $(foreach mode,func shift,$(foreach corner,ss ff,$(VIEW_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).sdc)) \
          $(addprefix $(VIEW_DIR)/constraints/,$(notdir $(CONSTRAINTS))) \
-         $(VIEW_DIR)/stage_table.rst $(VIEW_DIR)/fanout.txt
+         $(VIEW_DIR)/stage_table.rst $(VIEW_DIR)/fanout.txt $(VIEW_DIR)/$(DESIGN_TOP)_spares.txt
 
 # The timing models are written by these as well as flow/views.tcl.
 MODEL_SCRIPTS := flow/timing_model.tcl scripts/port_timing.tcl scripts/model_top.tcl \
@@ -63,7 +63,7 @@ $(BUILD_DIR)/hash/commit.txt: FORCE
 # Clock tree and routing
 # ----------------------------------------------------------------------------
 
-$(BUILD_DIR)/7_cts.odb: $(BUILD_DIR)/6_place.odb $(BUILD_DIR)/hash/cts.md5
+$(BUILD_DIR)/7_cts.odb: $(BUILD_DIR)/6_spares.odb $(BUILD_DIR)/hash/cts.md5
 	$(TIMED) $(OPENROAD_RUN) flow/cts.tcl > $(BUILD_DIR)/logs/7_cts.log 2>&1 || { tail -30 $(BUILD_DIR)/logs/7_cts.log; exit 1; }
 
 $(BUILD_DIR)/8_grt.odb: $(BUILD_DIR)/7_cts.odb $(BUILD_DIR)/hash/grt.md5
@@ -149,6 +149,13 @@ $(VIEW_DIR)/stage_table.rst: $(VIEW_DB).odb $(VIEW_DB).spef scripts/stage_table.
 $(VIEW_DIR)/fanout.txt: $(VIEW_DB).odb scripts/fanout.tcl scripts/distributions.txt
 	@mkdir -p $(@D)
 	ODB=$(VIEW_DB).odb $(OPENROAD_RUN) scripts/fanout.tcl > $@.new 2>&1 || { tail -30 $@.new; exit 1; }
+	mv $@.new $@
+
+# Spare cells with their places and clusters, for a later metal-only ECO
+$(VIEW_DIR)/$(DESIGN_TOP)_spares.txt: $(VIEW_DB).odb scripts/spare_report.tcl flow/spare_cells.tcl
+	@mkdir -p $(@D)
+	ODB=$(VIEW_DB).odb LIST=$@.new $(OPENROAD_RUN) scripts/spare_report.tcl > $(BUILD_DIR)/logs/views_spares.log 2>&1 \
+	    || { tail -30 $(BUILD_DIR)/logs/views_spares.log; rm -f $@.new; exit 1; }
 	mv $@.new $@
 
 # ----------------------------------------------------------------------------

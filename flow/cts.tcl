@@ -4,7 +4,7 @@
 
 source flow/common.tcl
 
-load_design $build_dir/6_place.odb {slow fast}
+load_design $build_dir/6_spares.odb {slow fast}
 read_constraints
 sta::set_gated_clk_checks_enabled 1
 

@@ -79,9 +79,11 @@ remove_fillers
 global_route -start_incremental
 
 # The parasitics are extracted, so only a small hold margin is kept for the
-# flat timing of the top level. Sign-off read the fabric inputs 1.7 ps worse
-# than this round did (scan_in[7] at +3.2 ps in run r6), hence 8 ps.
-set hold_margin_ps 8
+# flat timing of the top level. Sign-off read the fabric inputs about 3 ps
+# worse than this round did (+4.9 ps at FF after a margin of 8 ps in run r7),
+# and a chip's flat timing can read a block's hold a few ps worse again,
+# hence 12 ps.
+set hold_margin_ps 12
 
 repair_design -max_utilization $max_utilization
 

@@ -49,6 +49,7 @@ run slvt_share        env ODB="$odb" $or scripts/slvt_share.tcl
 run fanout            env ODB="$odb" $or scripts/fanout.tcl
 run clock_tree        env ODB="$odb" SPEF_SS="$spef" SPEF_FF="$spef" SPEF_TT="$spef" $or scripts/clock_tree.tcl
 run stage_table       env ODB="$odb" SPEF_SS="$spef" OUT="$own/stage_table.rst" $or scripts/stage_table.tcl
+run spares            env ODB="$odb" $or scripts/spare_report.tcl
 run scan_flush        scripts/scan_flush.sh "$odb" "$build_dir/scan_chains.txt"
 run reset_x           bash tests/reset/run.sh
 

@@ -31,6 +31,7 @@ set acs_band_limit  85.0
 set cells     {}
 set taps      {}
 set macros    {}
+set spares    {}
 set placed    0
 set plain     {}
 foreach inst [$block getInsts] {
@@ -44,6 +45,9 @@ foreach inst [$block getInsts] {
         continue
     } else {
         lappend cells $inst
+        if {[string match spare_* [$inst getName]]} {
+            lappend spares $inst
+        }
         if {[$inst isPlaced]} {
             incr placed
         }
@@ -111,11 +115,18 @@ puts ""
 puts [format "%-42s %12s" "" "um2"]
 puts [format "%-42s %12.1f" "core ([format %.2f [expr {double([$core dx]) / $dbu}]] x [format %.2f $core_height] um)" $core_area]
 puts [format "%-42s %12.1f   %d instances" "standard cells" $cell_area [llength $cells]]
+if {[llength $spares]} {
+    puts [format "%-42s %12.1f   %d instances" "  of which spare cells" [total_area $spares] [llength $spares]]
+}
 puts [format "%-42s %12.1f   %d instances" "taps" $tap_area [llength $taps]]
 puts [format "%-42s %12.1f   %d instances" "macros" $macro_area [llength $macros]]
 puts ""
 puts [format "%-42s %11.2f %%" "(cells + taps + macros) / core" $utilization]
 puts [format "%-42s %11.2f %%" "(cells + taps) / (core - macros)" $density]
+if {[llength $spares]} {
+    puts [format "%-42s %11.2f %%" "the same without spare cells" \
+        [expr {100.0 * ($cell_area - [total_area $spares] + $tap_area + $macro_area) / $core_area}]]
+}
 puts ""
 
 set failures {}
