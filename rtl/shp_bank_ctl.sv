@@ -417,6 +417,43 @@ module shp_bank_ctl #(
       end
     end
   end
+
+  // A macro's clock is gated with its chip enable, so its read data is fresh
+  // only in the cycle after a read of that macro and holds the last word read
+  // otherwise.
+  logic [3:0] data_read_q;
+  logic [1:0] surv_read_q;
+
+  always_ff @(posedge clk) begin
+    data_read_q <= data_chip_enable & ~data_write_enable;
+    surv_read_q <= surv_chip_enable & ~surv_write_enable;
+  end
+
+  // The traceback word register also loads on the two trailing edges of its
+  // gate. Those words are never kept, because shp_sh_out loads zero for them,
+  // so only loads with trace_data_valid_q are checked.
+  for (genvar b = 0; b < 4; b++) begin : g_data_read_check
+    always_ff @(posedge clk) begin
+      if (rst_n && search_read_clock_enable && search_data_bank_q == 2'(b)) begin
+        assert (data_read_q[b])
+          else $error("data bank %0d: search word taken after a cycle without a read", b);
+      end
+      if (rst_n && trace_data_valid_q && trace_data_bank_q == 2'(b)) begin
+        assert (data_read_q[b])
+          else $error("data bank %0d: traceback word taken after a cycle without a read", b);
+      end
+    end
+  end
+
+  // decisions taken by any traceback unit
+  for (genvar s = 0; s < 2; s++) begin : g_surv_read_check
+    always_ff @(posedge clk) begin
+      if (rst_n && |trace_clock_enable && trace_data_bank_q[0] == 1'(s)) begin
+        assert (surv_read_q[s])
+          else $error("survivor bank %0d: decisions taken after a cycle without a read", s);
+      end
+    end
+  end
 `endif
 
 endmodule

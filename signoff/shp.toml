@@ -29,6 +29,11 @@ built     = "$build/views/shp_top.lef"
 committed = "views/shp_top_*.lib"
 built     = "$build/views/shp_top_*.lib"
 
+# Spare cells for a metal-only ECO, with places and clusters
+[[rebuilt]]
+committed = "views/shp_top_spares.txt"
+built     = "$build/views/shp_top_spares.txt"
+
 # ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
@@ -132,4 +137,8 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/start_decision_one.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sram_read_after_idle.patch"
 fails = "bench"
