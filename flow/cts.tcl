@@ -529,13 +529,14 @@ foreach chain $chains {
 close $stream
 file rename -force $chain_file.new $chain_file
 
-# Buffers left without loads once their scan links moved away
+# Buffers left without loads once their scan links moved away, spares apart
 set removed 0
 set found 1
 while {$found} {
     set found 0
     foreach inst [$block getInsts] {
-        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [string match clkbuf* [$inst getName]]} {
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [string match clkbuf* [$inst getName]]
+            || [$inst isDoNotTouch]} {
             continue
         }
         set output [$inst getFirstOutput]
