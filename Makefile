@@ -120,7 +120,7 @@ include flow/backend.mk
 SIGNOFF       ?= signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: model-test lane-test reset-sim bench ci
+.PHONY: model-test lane-test reset-sim bench ci eco-trial
 
 model-test:
 	python3 -m pytest -q model
@@ -137,6 +137,11 @@ bench:
 # The checks of every landing, with a closing count of passed and failed steps
 ci:
 	bash .ci/steps.sh
+
+# Trial metal-only ECO: the change of tests/eco on the spares of the signed-off
+# layout, in build/eco, signed off by tests/eco/shp_eco.toml
+eco-trial:
+	bash tests/eco/trial.sh
 
 # ----------------------------------------------------------------------------
 # Sign-off

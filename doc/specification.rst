@@ -616,6 +616,49 @@ LVT is the base flavour for flops and clock buffers. SLVT is used only where the
 ACS recursion needs it, at most 28 % of the cells. RVT may be used off the
 critical paths.
 
+Spare cells in clusters allow a functional fix after the masks are made to be
+carried out in the metal and via layers alone. Each cluster contains the cells
+of the following table. The gates are those that an ECO most often needs and
+that the netlist uses most (AO21x1, INVx1, NOR2x1 and NAND2x1 lead its count of
+logic cells). The library has no multiplexer cell, so an AO22x1 with an inverter
+on the select stands in for one. The flop is the design's own scan flop without
+reset, and a synchronous reset is built from the gates as in the RTL.
+
+==============  ==============  ===========  ============================================
+Spare           Master          Inputs tied  Typical use
+==============  ==============  ===========  ============================================
+``inv1``        INVx1           low          inversion, select of a multiplexer
+``inv2``        INVx2           low          inversion of a loaded net
+``buf2``        BUFx2           low          hold delay, short repeater
+``buf4``        BUFx4f          low          repeater of a long or loaded net
+``nand2``       NAND2x1         high         qualifier, decode
+``nor2``        NOR2x1          low          qualifier, synchronous reset
+``aoi21``       AOI21x1         low          set and hold term of a flag
+``oai21``       OAI21x1         high         clear and hold term of a flag
+``ao21``        AO21x1          low          set and hold term without inversion
+``ao22``        AO22x1          high         two-input multiplexer, load enable
+``xor2``        XOR2x2          high         parity, comparison, polarity fix
+``xnor2``       XNOR2x2         high         comparison
+``dff``         SDFHx1          low          new state bit, pipeline stage
+``tielo``       TIELOx1         (driver)     constant 0, tie of the cluster's inputs
+``tiehi``       TIEHIx1         (driver)     constant 1, tie of the cluster's inputs
+==============  ==============  ===========  ============================================
+
+The clusters take between 1 % and 2 % of the standard-cell area, about 1.5 %,
+and are spread over the whole standard-cell area. Every register lies within
+20 um (Manhattan, cell centre to cell centre) of a spare of each type. Each
+cluster's inputs are tied to its own ``tielo`` or ``tiehi``, outputs are open,
+and no spare joins a scan chain. The gates and ties are ``dont_touch``.
+
+The spare flop's clock pin is on a leaf of the clock that most registers around
+the cluster use, ``core_clk`` or ``fab_clk``. A flop whose clock pin is tied is
+an unclocked register to the timer and fails the sign-off constrained check, and
+an ECO on it would also have to route a new clock connection. A clocked spare
+flop with its D input standing costs its clock pin's energy, about 0.9 uW at
+1 GHz from the TT Liberty view, or some 0.06 mW for 65 flops plus their share
+of the tree. An ECO that needs the flop on the other clock moves its clock pin
+to a nearby leaf of that clock.
+
 13. Derived sizes and margins
 =============================
 

@@ -17,7 +17,11 @@ KLAYOUT       ?= klayout
 DESIGN_TOP    ?= shp_top
 MACRO_LEF     := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 
-# The signed-off database: the ECO round on the final layout
+# The signed-off database: the ECO round on the final layout, or a
+# metal-only change on a released one
+ifneq ($(filter meco,$(MAKECMDGOALS)),)
+SIGNOFF_STAGE := 12_meco
+endif
 SIGNOFF_STAGE ?= 11_eco
 VIEW_STAGE    ?= $(SIGNOFF_STAGE)
 VIEW_DIR      := $(BUILD_DIR)/views
@@ -88,6 +92,32 @@ $(ECO_FILES) &: $(BUILD_DIR)/10_final.odb $(BUILD_DIR)/10_final.spef $(BUILD_DIR
 	$(TIMED) $(OPENROAD_RUN) flow/eco.tcl > $(BUILD_DIR)/logs/11_eco.log 2>&1 || { tail -30 $(BUILD_DIR)/logs/11_eco.log; rm -f $(ECO_FILES); exit 1; }
 
 # ----------------------------------------------------------------------------
+# Metal-only ECO
+# ----------------------------------------------------------------------------
+
+# A released routed database is copied into a build folder of its own, and
+# the change script reconnects spares there. Cells, fill and places stay, and
+# the GDS and views are written again:
+#   make meco BUILD_DIR=build/eco ECO_START=build/shp/11_eco ECO_CHANGE=tests/eco/change.tcl
+ECO_START  ?= build/shp/11_eco
+ECO_CHANGE ?=
+MECO_FILES := $(addprefix $(BUILD_DIR)/12_meco, .odb .def .v .spef)
+
+.PHONY: meco
+meco: $(BUILD_DIR)/12_meco.gds $(VIEWS)
+
+$(BUILD_DIR)/meco_start.%: $(ECO_START).%
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	cp $< $@
+
+$(BUILD_DIR)/hash/meco.md5: flow/metal_eco.tcl flow/spare_cells.tcl flow/common.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(ECO_CHANGE)
+
+$(MECO_FILES) &: $(BUILD_DIR)/meco_start.odb $(BUILD_DIR)/meco_start.spef $(BUILD_DIR)/hash/meco.md5 $(LIBS)
+	@test -n "$(ECO_CHANGE)" || { echo "ECO_CHANGE names no change script"; exit 1; }
+	ECO_CHANGE=$(ECO_CHANGE) $(TIMED) $(OPENROAD_RUN) flow/metal_eco.tcl > $(BUILD_DIR)/logs/12_meco.log 2>&1 \
+	    || { tail -30 $(BUILD_DIR)/logs/12_meco.log; rm -f $(MECO_FILES); exit 1; }
+
+# ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
 
@@ -151,10 +181,12 @@ $(VIEW_DIR)/fanout.txt: $(VIEW_DB).odb scripts/fanout.tcl scripts/distributions.
 	ODB=$(VIEW_DB).odb $(OPENROAD_RUN) scripts/fanout.tcl > $@.new 2>&1 || { tail -30 $@.new; exit 1; }
 	mv $@.new $@
 
-# Spare cells with their places and clusters, for a later metal-only ECO
+# Spare cells with their places and clusters, for a later metal-only ECO. After
+# one, the reach of the spares left is reported and not judged.
+SPARE_REACH := $(if $(filter 12_meco,$(VIEW_STAGE)),report,judged)
 $(VIEW_DIR)/$(DESIGN_TOP)_spares.txt: $(VIEW_DB).odb scripts/spare_report.tcl flow/spare_cells.tcl
 	@mkdir -p $(@D)
-	ODB=$(VIEW_DB).odb LIST=$@.new $(OPENROAD_RUN) scripts/spare_report.tcl > $(BUILD_DIR)/logs/views_spares.log 2>&1 \
+	ODB=$(VIEW_DB).odb LIST=$@.new REACH=$(SPARE_REACH) $(OPENROAD_RUN) scripts/spare_report.tcl > $(BUILD_DIR)/logs/views_spares.log 2>&1 \
 	    || { tail -30 $(BUILD_DIR)/logs/views_spares.log; rm -f $@.new; exit 1; }
 	mv $@.new $@
 

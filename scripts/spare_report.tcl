@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 if {![info exists ::env(ODB)] || ![file isfile $::env(ODB)]} {
-    puts "usage: ODB=<database> \[LIST=<spare list>\] openroad -no_splash -exit scripts/spare_report.tcl"
+    puts "usage: ODB=<database> \[LIST=<spare list>\] \[REACH=report\] openroad -no_splash -exit scripts/spare_report.tcl"
     exit 2
 }
 set odb $::env(ODB)
@@ -16,7 +16,10 @@ if {$block eq "NULL"} {
 }
 set dbu [$block getDbUnitsPerMicron]
 
+# After a metal-only ECO the reach of the spares left is reported, not
+# judged (REACH=report), since the change has used some of them.
 set reach_limit_um 20.0
+set reach_judged   [expr {![info exists ::env(REACH)] || $::env(REACH) ne "report"}]
 set share_low      1.0
 set share_high     2.0
 
@@ -91,7 +94,11 @@ proc net_driver_master {net} {
     return [[[$driver getInst] getMaster] getName]
 }
 
+# A free spare has every input on its cluster's tie net, the flop's clock pin
+# on a clock net and every output open, and its gates and ties are
+# dont_touch. A metal-only ECO takes dont_touch off a spare that it uses.
 set clock_counts [dict create]
+set used [dict create]
 dict for {cluster members} $clusters {
     foreach {type master tie} $spare_cells {
         if {![dict exists $members $type]} {
@@ -99,26 +106,30 @@ dict for {cluster members} $clusters {
         }
     }
     dict for {type inst} $members {
-        set tie   [dict get $tie_of $type]
-        set name  [$inst getName]
-        set gate  [expr {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]}]
-        if {$gate && ![$inst isDoNotTouch]} {
-            lappend failures "$name: not dont_touch"
-        }
+        set tie  [dict get $tie_of $type]
+        set name [$inst getName]
+        set gate [expr {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]}]
+        set changes {}
         foreach term [$inst getITerms] {
             if {[$term getSigType] in {POWER GROUND}} {
                 continue
             }
             set pin [[$term getMTerm] getName]
             set net [$term getNet]
-            if {$tie eq "-" || [$term getIoType] ne "INPUT"} {
-                if {$tie eq "-"} {
-                    set expected ${spare_prefix}${cluster}_[expr {[string match tielo $type] ? "lo" : "hi"}]
-                    if {$net eq "NULL" || [$net getName] ne $expected} {
-                        lappend failures "$name/$pin: not on $expected"
+            if {$tie eq "-"} {
+                set expected ${spare_prefix}${cluster}_[expr {[string match tielo $type] ? "lo" : "hi"}]
+                if {$net eq "NULL" || [$net getName] ne $expected} {
+                    lappend changes "$pin not on $expected"
+                    continue
+                }
+                foreach load [$net getITerms] {
+                    if {![string match ${spare_prefix}${cluster}_* [[$load getInst] getName]]} {
+                        lappend changes "$pin drives [[$load getInst] getName]"
                     }
-                } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-                    lappend failures "$name/$pin: output drives [$net getName]"
+                }
+            } elseif {[$term getIoType] ne "INPUT"} {
+                if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                    lappend changes "$pin drives [$net getName]"
                 }
             } elseif {[$term isClocked]} {
                 set driver [expr {$net eq "NULL" ? "" : [net_driver_master $net]}]
@@ -130,9 +141,17 @@ dict for {cluster members} $clusters {
             } else {
                 set expected ${spare_prefix}${cluster}_$tie
                 if {$net eq "NULL" || [$net getName] ne $expected} {
-                    lappend failures "$name/$pin: not on $expected"
+                    lappend changes "$pin not on $expected"
                 }
             }
+        }
+        if {[llength $changes]} {
+            if {$gate && [$inst isDoNotTouch]} {
+                lappend failures "$name: dont_touch but [lindex $changes 0]"
+            }
+            dict set used $name 1
+        } elseif {$gate && ![$inst isDoNotTouch]} {
+            lappend failures "$name: free but not dont_touch"
         }
     }
 }
@@ -144,13 +163,18 @@ dict for {cluster members} $clusters {
 set spots [dict create]
 dict for {cluster members} $clusters {
     dict for {type inst} $members {
-        dict lappend spots $type [centre $inst]
+        if {![dict exists $used [$inst getName]]} {
+            dict lappend spots $type [centre $inst]
+        }
     }
 }
 
 set worst [dict create]
 foreach {type master tie} $spare_cells {
     dict set worst $type [list 0 ""]
+    if {![dict exists $spots $type]} {
+        lappend failures "$type: no free spare"
+    }
 }
 foreach register $registers {
     lassign [centre $register] x y
@@ -180,11 +204,12 @@ puts [format "%-34s %10d" clusters [dict size $clusters]]
 puts [format "%-34s %10.2f" "spare area (um2)" $spare_area]
 puts [format "%-34s %10.2f" "other standard-cell area (um2)" $cell_area]
 puts [format "%-34s %10.2f  (%.1f to %.1f)" "spare share (%)" $share $share_low $share_high]
+puts [format "%-34s %10d" "spares used by an ECO" [dict size $used]]
 dict for {kind count} $clock_counts {
     puts [format "%-34s %10d" "flop clocks on a $kind" $count]
 }
 puts ""
-puts "Worst distance from a register to the nearest spare of each type,"
+puts "Worst distance from a register to the nearest free spare of each type,"
 puts "Manhattan, cell centre to cell centre, over [llength $registers] registers:"
 puts ""
 puts [format "%-8s %-10s %10s  %s" type master "um" register]
@@ -192,7 +217,7 @@ foreach {type master tie} $spare_cells {
     lassign [dict get $worst $type] distance register
     set distance_um [expr {double($distance) / $dbu}]
     puts [format "%-8s %-10s %10.2f  %s" $type $master $distance_um $register]
-    if {$distance_um > $reach_limit_um} {
+    if {$reach_judged && $distance_um > $reach_limit_um} {
         lappend failures "$type: register $register is [format %.2f $distance_um] um from the nearest spare"
     }
 }
@@ -208,7 +233,7 @@ if {[info exists ::env(LIST)]} {
     set stream [open $::env(LIST) w]
     puts $stream "# Spare cells of [$block getName]: instance, master, lower-left corner in um, cluster"
     puts $stream "# Generated by scripts/spare_report.tcl from [file rootname [file tail $odb]]"
-    puts $stream [format "%-24s %-22s %9s %9s  %s" "# instance" master x y cluster]
+    puts $stream [format "%-24s %-22s %9s %9s  %-7s %s" "# instance" master x y cluster state]
     dict for {cluster members} $clusters {
         foreach {type master tie} $spare_cells {
             if {![dict exists $members $type]} {
@@ -216,8 +241,9 @@ if {[info exists ::env(LIST)]} {
             }
             set inst [dict get $members $type]
             lassign [$inst getLocation] x y
-            puts $stream [format "%-24s %-22s %9.3f %9.3f  %s" [$inst getName] [[$inst getMaster] getName] \
-                [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $cluster]
+            puts $stream [format "%-24s %-22s %9.3f %9.3f  %-7s %s" [$inst getName] [[$inst getMaster] getName] \
+                [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $cluster \
+                [expr {[dict exists $used [$inst getName]] ? "used" : "free"}]]
         }
     }
     close $stream
@@ -233,4 +259,8 @@ if {[llength $failures]} {
     }
     exit 1
 }
-puts "PASS: [dict size $clusters] clusters, every type within $reach_limit_um um of every register"
+if {$reach_judged} {
+    puts "PASS: [dict size $clusters] clusters, every type within $reach_limit_um um of every register"
+} else {
+    puts "PASS: [dict size $clusters] clusters, [dict size $used] spares used, reach reported and not judged (REACH=report)"
+}
