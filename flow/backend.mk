@@ -53,7 +53,7 @@ $(BUILD_DIR)/hash/grt.md5:   flow/grt.tcl flow/common.tcl $(FLOW_COMMON) $(CONST
 $(BUILD_DIR)/hash/route.md5: flow/route.tcl flow/common.tcl $(FLOW_COMMON)
 $(BUILD_DIR)/hash/final.md5: flow/final.tcl flow/common.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 $(BUILD_DIR)/hash/gds.md5:   flow/gds.py
-$(BUILD_DIR)/hash/eco.md5:   flow/eco.tcl flow/common.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+$(BUILD_DIR)/hash/eco.md5:   flow/eco.tcl flow/eco_route.tcl flow/common.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 $(BUILD_DIR)/hash/views.md5: flow/views.tcl flow/common.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(MODEL_SCRIPTS)
 
 # The LEF and Liberty headers name the last commit of the design's inputs, so
@@ -110,7 +110,7 @@ $(BUILD_DIR)/meco_start.%: $(ECO_START).%
 	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 	cp $< $@
 
-$(BUILD_DIR)/hash/meco.md5: flow/metal_eco.tcl flow/spare_cells.tcl flow/common.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(ECO_CHANGE)
+$(BUILD_DIR)/hash/meco.md5: flow/metal_eco.tcl flow/eco_route.tcl flow/spare_cells.tcl flow/common.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(ECO_CHANGE)
 
 $(MECO_FILES) &: $(BUILD_DIR)/meco_start.odb $(BUILD_DIR)/meco_start.spef $(BUILD_DIR)/hash/meco.md5 $(LIBS)
 	@test -n "$(ECO_CHANGE)" || { echo "ECO_CHANGE names no change script"; exit 1; }

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/common.tcl
+source flow/eco_route.tcl
 
 load_design $build_dir/10_final.odb {slow fast}
 set ::clock_tree_built 1
@@ -198,7 +199,7 @@ puts "ECO: $rerouted nets to route again"
 
 global_route -end_incremental -congestion_report_file $report_dir/11_eco_congestion.rpt
 if {$rerouted} {
-    detailed_route -output_drc $report_dir/11_eco_drc.rpt -verbose 1
+    eco_detailed_route $report_dir/11_eco_drc.rpt
 }
 
 if {![design_is_routed]} {

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/common.tcl
+source flow/eco_route.tcl
 source flow/spare_cells.tcl
 
 set change $::env(ECO_CHANGE)
@@ -150,7 +151,7 @@ foreach name $rerouted {
     }
 }
 global_route -end_incremental -congestion_report_file $report_dir/12_meco_congestion.rpt
-detailed_route -output_drc $report_dir/12_meco_drc.rpt -verbose 1
+eco_detailed_route $report_dir/12_meco_drc.rpt
 
 if {![design_is_routed]} {
     error "nets are left unrouted"

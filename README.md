@@ -58,9 +58,10 @@ The hand-off views are the following.
 | constraints | `build/shp/views/shp_top_{func,shift}_{ss,ff}.sdc`, `constraints/` | `flow/views.tcl` |
 | stage table | `build/shp/views/stage_table.rst`, excerpt in `runs/r7/` | `scripts/stage_table.tcl` |
 | fanout report | `build/shp/views/fanout.txt` | `scripts/fanout.tcl` |
+| spare cells | `views/shp_top_spares.txt` (committed), `build/shp/views/` | `scripts/spare_report.tcl` |
 
-The sign-off command's `rebuilt` check compares the committed LEF and Liberty
-with the ones that each sign-off run builds. *shp_top Integration Notes*
+The sign-off command's `rebuilt` check compares the committed LEF, Liberty
+and spare list with the ones that each sign-off run builds. *shp_top Integration Notes*
 (`doc/integration.rst`) is the integrator's datasheet for these views, and
 section 8 of it says which model the chip uses in which mode.
 
@@ -172,12 +173,26 @@ The flow is the project's own Yosys and OpenROAD Tcl, one script per stage
 with a checkpoint database each, driven by `make` at a pinned 8 threads:
 
     make synth floorplan pdn gpl place   # front end, build/shp/1_synth.v to 6_place.odb
+    make spares                          # spare cell clusters, 6_spares.odb
     make cts grt route final gds eco     # back end, to 11_eco.odb and 11_eco.gds
     make views                           # hand-off views of the signed-off stage (11_eco)
     make view-check                      # LEF and every timing model against flat timing, every port
     make lef-compare                     # outline and pins of the LEF against release 1.0.1
     make signoff                         # all of the above, the sign-off command, own scripts, view check
     make ci                              # the test command: every landing's checks
+    make eco-trial                       # trial metal-only ECO on build/shp/11_eco, in build/eco
+
+A metal-only ECO on a released layout is one `make meco` in a build folder of
+its own, with the released database and a change script of new and broken
+connections on named spares:
+
+    make meco BUILD_DIR=build/eco/layout ECO_START=build/shp/11_eco ECO_CHANGE=tests/eco/change.tcl
+
+It copies the database, applies the change, routes the touched nets again,
+extracts, writes `12_meco.odb`, `.def`, `.v`, `.spef` and `.gds` and builds
+the views of the changed layout. No cell is added, removed or moved, and a
+negative slack stops it, since repair in such a change uses spares in the
+change script. *shp_top Integration Notes*, section 9, gives the procedure.
 
 A release is one `make signoff SIGNOFF_FLAGS=--release` from a clean
 checkout. A change that moves the signed-off figures first needs a run of
@@ -208,11 +223,11 @@ a count of passed and failed steps.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level bench, its reference model and AHB master, the SRAM model |
 | `model/` | Python reference model and its tests |
-| `tests/` | vector file and generator, lane unit test, reset and scan simulations, planted faults |
+| `tests/` | vector file and generator, lane unit test, reset and scan simulations, planted faults, trial ECO (`tests/eco/`) |
 | `constraints/` | `func.sdc`, `shift.sdc` |
 | `flow/` | one script per stage, `settings.tcl` by stage |
 | `scripts/` | the project's own measurements |
 | `signoff/` | sign-off configuration, locked limits, pending list |
-| `views/` | committed LEF and Liberty views of the release |
+| `views/` | committed LEF, Liberty views and spare list of the release |
 | `runs/` | run table, run records, report excerpts, layout picture |
 
