@@ -565,3 +565,62 @@ The following rest on estimates:
 - The models equal sign-off at its drivers, loads and derates. A chip with
   larger derates, a much sharper slew at an input, or a slew or load beyond
   the limits of section 8.2, needs its own margin.
+
+9. Spare cells and metal-only ECOs
+==================================
+
+9.1 Spares
+----------
+
+The block holds 65 clusters of the 15 spare cells that *shp_top
+Specification*, section 12, defines, 975 cells in all. The clusters are
+spread over the whole standard-cell area, the bands between the macro
+columns, the gap between each column's two macros and the edges with the
+port registers included. ``views/shp_top_spares.txt`` lists every spare with
+its master, its lower-left corner in um, its cluster and whether it is free
+or used. It is written from the signed-off database by
+``scripts/spare_report.tcl``, and the sign-off command's ``rebuilt`` check
+compares it with the one that each run builds.
+
+Every spare is named ``spare_cNN_TYPE``, where NN is the cluster, numbered
+from south to north and then from west to east, and TYPE is the spare's name
+in the specification's table. Each input is tied to the cluster's own
+``spare_cNN_lo`` or ``spare_cNN_hi`` net, driven by its ``tielo`` or
+``tiehi``, and each output is open. The flop ``spare_cNN_dff`` has its SE and
+SI inputs on ``spare_cNN_lo`` and belongs to no scan chain. Its clock pin is on
+a leaf of the clock tree. In 61 clusters that is ``core_clk``, outside every
+clock gate, and in 4 clusters among the fabric registers it is ``fab_clk``.
+
+9.2 Metal-only change
+---------------------
+
+A functional fix after the masks are made is carried out on the released
+routed database, as follows.
+
+1. The fix is written as an RTL patch and synthesized, and the new logic is
+   expressed in nets that exist in the released netlist (register outputs,
+   ports and the ends of distribution trees). No tool computes this patch.
+2. The gates and flops of the patch are taken from the nearest clusters. The
+   change is a Tcl script of ``eco_connect INSTANCE PIN NET`` and
+   ``eco_disconnect INSTANCE PIN`` commands. A new net is created by naming it.
+   Connecting a spare input takes it off its tie net. An input that the
+   patch leaves unused stays tied.
+3. ``make meco BUILD_DIR=FOLDER ECO_START=RELEASED ECO_CHANGE=SCRIPT`` copies
+   the released ``.odb`` and ``.spef`` into the folder, applies the script,
+   removes the wires of every net whose pins changed, routes them again with
+   the incremental global router and the detailed router, extracts, and
+   writes ``12_meco.odb``, ``.def``, ``.v``, ``.spef``, ``.gds`` and the views.
+   No cell is added, removed or moved, so fill and every base layer stay as
+   they were.
+4. Setup and hold are repaired with spares too, in the change script, with
+   a spare buffer as a hold delay or a repeater. The stage stops on a
+   negative slack.
+5. The changed layout is signed off by a configuration of its own whose
+   ``[frozen]`` start is the released database with ``base_layers``, ``pins``
+   and ``outline`` kept, and whose synthesized netlist is that of the patched
+   RTL, so that ``equiv`` and ``rtl`` compare against the new function.
+
+A spare flop on the wrong clock for the fix has its clock pin moved to a leaf
+of the other clock in the same script. A register of the fix that needs a
+clock gate is built as a free-running flop with a multiplexer feedback from a
+spare AO22x1.
