@@ -2,9 +2,10 @@
 # layout_image.py : small PNG picture of a placed or routed layout
 # ----------------------------------------------------------------------------
 #
-# Usage: $PYTHON_EXE flow/layout_image.py LAYOUT.gds OUT.png [WIDTH]
+# Usage: $PYTHON_EXE flow/layout_image.py LAYOUT.gds OUT.png [WIDTH [SPARE_LIST]]
 # Standard cells are drawn grey, macros dark blue, buffers and inverters of
-# the clock tree and of timing repair orange, and M7 signal wires green.
+# the clock tree and of timing repair orange, M7 signal wires green, and the
+# spare clusters of the list as red frames.
 
 import os
 import re
@@ -16,6 +17,7 @@ import klayout.lay as lay
 layout_file = sys.argv[1]
 image_file = sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 420
+spare_list = sys.argv[4] if len(sys.argv) > 4 else None
 
 lef = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef", "fakeram_256x128.lef")
 with open(lef) as handle:
@@ -38,6 +40,7 @@ layers = {
     "macros":  picture.layer(3, 0),
     "wires":   picture.layer(4, 0),
     "outline": picture.layer(5, 0),
+    "spares":  picture.layer(6, 0),
 }
 
 for instance in top.each_inst():
@@ -59,6 +62,24 @@ if m7 is not None:
             canvas.shapes(layers["wires"]).insert(shape)
 canvas.shapes(layers["outline"]).insert(db.Box(top.bbox()))
 
+# Spare clusters, framed 1.5 um outside their cells
+if spare_list:
+    clusters = {}
+    with open(spare_list) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            instance, master, x, y, cluster = line.split()[:5]
+            clusters.setdefault(cluster, []).append((float(x), float(y)))
+    if not clusters:
+        sys.exit(f"{spare_list} lists no spare")
+    margin = 1.5
+    for places in clusters.values():
+        xs = [x for x, y in places]
+        ys = [y for x, y in places]
+        frame = db.DBox(min(xs) - margin, min(ys) - margin, max(xs) + 1.4 + margin, max(ys) + 0.27 + margin)
+        canvas.shapes(layers["spares"]).insert(frame.to_itype(source.dbu))
+
 # ----------------------------------------------------------------------------
 # Draw
 # ----------------------------------------------------------------------------
@@ -77,6 +98,7 @@ styles = {
     3: (0x1f3a93, 0),
     4: (0x27ae60, 1),
     5: (0x000000, 1),
+    6: (0xd62728, 1),
 }
 node = view.begin_layers()
 while not node.at_end():
@@ -85,6 +107,8 @@ while not node.at_end():
     props.fill_color = colour
     props.frame_color = colour
     props.dither_pattern = 1 if hollow else 0
+    if props.source_layer == 6:
+        props.width = 2
     view.set_layer_properties(node, props)
     node.next()
 
