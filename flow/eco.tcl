@@ -199,7 +199,10 @@ puts "ECO: $rerouted nets to route again"
 
 global_route -end_incremental -congestion_report_file $report_dir/11_eco_congestion.rpt
 if {$rerouted} {
-    eco_detailed_route $report_dir/11_eco_drc.rpt
+    # The round's hold buffers go into a routed block at many places, and on
+    # the first 1.2 candidate a route of the touched nets among the old wires
+    # did not converge, so the whole block is routed again.
+    eco_detailed_route $report_dir/11_eco_drc.rpt 0
 }
 
 if {![design_is_routed]} {
