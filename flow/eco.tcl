@@ -86,7 +86,10 @@ global_route -start_incremental
 # hence 12 ps.
 set hold_margin_ps 12
 
-repair_design -max_utilization $max_utilization
+# The block is routed again after this repair, which moved a few slews of
+# the first 1.2 candidate just past Liberty's 320 ps limit at SS, so the
+# repair keeps 10 % below the limits.
+repair_design -slew_margin 10 -cap_margin 10 -max_utilization $max_utilization
 
 # Here repair_design sees no wire parasitics (EST-0027) and can leave a long
 # net over Liberty's slew limit. Each such net gets a buffer at the centre of
