@@ -66,3 +66,44 @@ proc eco_full_route {drc_report} {
         error "detailed routing left $count violations"
     }
 }
+
+# The full route can lengthen a net that the repair ahead of it left just
+# under Liberty's slew limit (an SRAM address net read 323.6 ps against
+# 320 ps at SS in run r9). The driver of each such net takes the SLVT twin of
+# its cell, which has the same layout and pins, so no wire changes. Returns
+# the swapped instances.
+proc swap_slew_drivers {} {
+    set swapped {}
+    set report [with_output_to_variable text {report_check_types -max_slew -violators}]
+    foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $text] {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            error "slew violation on $name, which is no cell pin"
+        }
+        set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+        if {$driver eq ""} {
+            error "net of $name has no cell driver"
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        if {$inst in $swapped} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} twin]} {
+            error "slew violation on $name: driver [$inst getName] ($master) has no faster twin"
+        }
+        set twin_master [[ord::get_db] findMaster $twin]
+        if {$twin_master eq "NULL"} {
+            error "no master $twin"
+        }
+        $inst swapMaster $twin_master
+        lappend swapped $inst
+        puts "ECO: [$inst getName] $master -> $twin for slew at $name"
+    }
+    set text [with_output_to_variable text {report_check_types -max_slew -violators}]
+    if {[regexp -line {\(VIOLATED\)$} $text]} {
+        puts $text
+        error "slew violations remain after the swaps"
+    }
+    return $swapped
+}
