@@ -8,7 +8,7 @@ set -euo pipefail
 
 eco=build/eco
 start=${ECO_START:-build/shp/11_eco}
-checks=frozen,equiv,rtl,size,structure,crossings,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+checks=design,frozen,equiv,rtl,size,structure,crossings,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
 
 for suffix in odb spef; do
   [ -f "$start.$suffix" ] || { echo "no released database $start.$suffix"; exit 1; }
