@@ -25,7 +25,9 @@ they were, so the figures of run r6 on those hold for release 1.1. Run r8,
 the release run of commit f6a0e55, rebuilt the layout and the views of
 run r7 from a clean checkout. Figures of the
 timing models and the view check are marked "models 1.1" and come from the
-views of run r7. Figures marked "run r4" or "models 1.0.1" belong to release
+views of run r7. Figures marked "run r9" belong to release 1.2, whose
+layout run r9 built and signed off and run r10, the release run of commit
+3a0d26b, rebuilt. Figures marked "run r4" or "models 1.0.1" belong to release
 1.0.1, whose layout is that of run r4.
 
 1.1 Changes in release 1.1
@@ -93,6 +95,43 @@ The Liberty row of the SRAMs falls by 5.4 mW, which the clock gates save at
 the macros' clock pins in cycles without chip enable, and the rest comes from
 the smaller netlist. That part of the saving rests on the SRAM model, as do
 all SRAM timing and power (section 8.5).
+
+1.2 Changes in release 1.2
+--------------------------
+
+Release 1.2 keeps the die, the outline, every pin and the function of
+release 1.1, and adds spare cells and a procedure for metal-only changes
+(section 9). The main figures are given in the following table.
+
+==================================  ========================  ========================
+Figure                              Release 1.1 (run r7)      Release 1.2 (run r9)
+==================================  ========================  ========================
+outline, signal and supply pins     equal to 1.0.1            equal to 1.0.1
+setup slack, SS, ``func``           +28.8 ps                  +26.2 ps
+hold slack, FF and SS               +4.9, +6.0 ps             +8.8, +14.7 ps
+standard cells placed, no spares    53,259                    53,228
+spare cells                         none                      975 in 65 clusters
+spare cell area                     none                      109.9 um², 1.62 %
+standard cell area with spares      6,786.3 um²               6,895.8 um²
+power, bench workload, TT           63.3 mW                   63.5 mW
+==================================  ========================  ========================
+
+The changes that an integrator sees are the following.
+
+- Views. The abstract and the timing models are rebuilt from the run r9
+  database by the method of 1.0.1, and must be used as one set with its GDS,
+  netlist and SPEF. The abstract's outline and pins equal those of 1.0.1.
+  ``views/shp_top_spares.txt`` is new and lists the spares (section 9.1).
+- Spares. 975 spare cells sit among the standard cells. Their gates and ties
+  have open outputs. Each spare flop is clocked from a leaf of the tree but
+  is in no scan chain, so the eight chains keep their ports, clocks and
+  lengths (section 7). The tree stage stitches them again by clock leaf, so
+  test patterns must be generated from the netlist of 1.2.
+- Hold. The ECO round repairs hold with 12 ps of margin in place of 8 ps and
+  then routes the whole block again. Hold at FF grows from +4.9 ps to
+  +8.8 ps.
+- Netlist. The RTL is that of 1.1 with a simulation-only assertion added, and
+  the synthesized netlist is equal byte for byte.
 
 2. Outline, pins and keep-out
 =============================

@@ -34,6 +34,11 @@ r6i    10_final    +17.1 [2]     0           -3.1 [2]   0         0 [3]      6,7
 r6     11_eco      +28.8         0           +3.2       0         0          6,786 um2   ``r6_recovery.rst``
 r7     11_eco      +28.8         0           +4.9       0         0          6,786 um2   ``r6_recovery.rst``
 r8     11_eco      +28.8         0           +4.9       0         0          6,786 um2   ``r8_release.rst``
+r9a    11_eco      +28.5         0           +8.6       0         0          6,895 um2   ``r9_spares.rst``
+r9     11_eco      +26.2         0           +8.8       0         0          6,896 um2   ``r9_spares.rst``
+t1     12_meco     +29.4         0           +8.7       0         0          6,895 um2   ``r9_eco_trial.rst``
+@@T2LINE@@
+@@R10LINE@@
 =====  ==========  ============  ==========  =========  ========  =========  ==========  ==========================
 
 [1] With ideal clocks, before the clock tree.
@@ -66,6 +71,16 @@ hold margin, gave SIGNOFF PASS and recorded the figures of release 1.1 in
 with the release bars in a clean checkout of f6a0e55. It gave SIGNOFF PASS
 and rebuilt the layout, netlist and views of r7 (``r8_release.rst``). Cell area in r6 and r7 is 6,786 um2 for 53,248 and
 53,259 placed cells.
+
+Release 1.2 added spare cells. Run r9a built the candidate from the front
+end of attempt r6i of 1.1 (equal inputs, equal ``1_synth.v`` to
+``5_gpl.odb``) and failed sign-off on one slew after its ECO round had to
+route the whole block again. Run r9 repeated the ECO round with the
+electrical repair 10 % below the limits and an SLVT swap for slew after the
+route, and gave SIGNOFF PASS (``r9_spares.rst``). Trials t1 and t2 carried
+the metal-only ECO of ``tests/eco`` through on the databases of r9a and r9
+(``r9_eco_trial.rst``). Run r10 is the release run of 1.2 (``r10_release.rst``).
+Cell area of 1.2 includes 109.9 um2 of spares.
 
 The timing models of release 1.0.1 were derived on the r4 database in the
 working build, which no flow stage rebuilt, and checked against it at every

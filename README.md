@@ -9,41 +9,44 @@ inverse returns the user data from the decoders' corrected beats. The block is
 hardened flat on ASAP7 at 1.0 GHz as sign-off level `shp`, with six
 256x128 SRAMs, and is configured over AHB-Lite on a 400 MHz fabric clock.
 
-<img src="runs/shp_layout.png" width="300" alt="shp_top layout, run r7">
+<img src="runs/shp_layout.png" width="300" alt="shp_top layout, run r9">
 
-Routed layout of run r7: macros dark blue, standard cells grey, buffers
-orange, M7 signal wires green. Data flows west to east: write ports, the
-`u_data0/1` column, the bank channel, `u_data2/3`, the ACS band, the survivor
-column and the east ports.
+Routed layout of run r9: macros dark blue, standard cells grey, buffers
+orange, M7 signal wires green, and the 65 spare clusters framed red. Data
+flows west to east: write ports, the `u_data0/1` column, the bank channel,
+`u_data2/3`, the ACS band, the survivor column and the east ports.
 
 ## Releases
 
 The releases are given in the following table, each with the run that
 signed it off. Release 1.0 was built at e35c275 and signed off at 709a4dd,
-one commit later, as `runs/r4_release.rst` records. Releases 1.0.1 and 1.1
-were built and signed off by one command at their own commits.
+one commit later, as `runs/r4_release.rst` records. Releases 1.0.1, 1.1 and
+1.2 were built and signed off by one command at their own commits.
 
 | Release | Commit | Run | Change |
 |---|---|---|---|
 | 1.0 | 709a4dd | r4 (`runs/r4_release.rst`) | first signed-off layout, views and integration notes |
 | 1.0.1 | 09277db | r5 (`runs/r5_release.rst`) | timing models with sign-off variation, models of `shift`, electrical limits, view check at every port; layout unchanged |
 | 1.1 | f6a0e55 | r8 (`runs/r8_release.rst`) | area and power recovery in the same footprint and pins: SRAM clocks gated, delay target on the branch-cost cone only, no gain buffering, scan chains stitched by clock leaf, port skew met by the clock tree stage; new layout, abstract and timing models |
+| 1.2 | 3a0d26b | r10 (`runs/r10_release.rst`) | 65 spare cell clusters, the metal-only ECO stage and its trial, hold of at least +6 ps, an assertion behind the SRAM clock gate; same footprint, pins and function; new layout, abstract, timing models and spare list |
 
 An earlier release is rebuilt from its own commit. In a clean clone placed
 beside the locked files, `git checkout COMMIT` and one
 `make signoff SIGNOFF_FLAGS=--release` rebuild its layout and views from
 committed files and sign them off. The release run of 1.0.1 rebuilt every checkpoint of 1.0 byte for byte
-(`runs/r5_release.rst`), and that of 1.1 rebuilt the layout, netlist,
-parasitics and views of run r7 (`runs/r8_release.rst`).
+(`runs/r5_release.rst`), that of 1.1 rebuilt the layout, netlist,
+parasitics and views of run r7 (`runs/r8_release.rst`), and that of 1.2
+@@R10REBUILT@@ (`runs/r10_release.rst`).
 
-Release 1.1 keeps the die, the outline and every pin of 1.0.1, so a chip
-that integrated 1.0.1 takes it with no floorplan change. `flow/pins.tcl`
+Releases 1.1 and 1.2 keep the die, the outline and every pin of 1.0.1, so a
+chip that integrated 1.0.1 takes them with no floorplan change. `flow/pins.tcl`
 holds the pins of 1.0.1, and `make lef-compare`, which every sign-off run
 calls, compares the new abstract with 1.0.1's and passed (623 pins and the
-outline equal). The layout inside is new. The timing models and the abstract
-of 1.1 must be used together with it. What changed and why is recorded in
-`runs/r6_recovery.rst`, and the integrator's side in *shp_top Integration
-Notes*, section 1.1.
+outline equal). The layout inside is new in each. The timing models and
+the abstract of a release must be used together with its layout. What
+changed and why is recorded in `runs/r6_recovery.rst` for 1.1 and in
+`runs/r9_spares.rst` for 1.2, and the integrator's side in *shp_top
+Integration Notes*, sections 1.1 and 1.2.
 
 The hand-off views are the following.
 
@@ -56,7 +59,7 @@ The hand-off views are the following.
 | routed netlist | `build/shp/views/shp_top.v` | `flow/eco.tcl` |
 | SPEF, SS and FF | `build/shp/views/shp_top_ss.spef`, `shp_top_ff.spef` | `flow/eco.tcl` (one set of RC rules) |
 | constraints | `build/shp/views/shp_top_{func,shift}_{ss,ff}.sdc`, `constraints/` | `flow/views.tcl` |
-| stage table | `build/shp/views/stage_table.rst`, excerpt in `runs/r7/` | `scripts/stage_table.tcl` |
+| stage table | `build/shp/views/stage_table.rst`, excerpt in `runs/r9/` | `scripts/stage_table.tcl` |
 | fanout report | `build/shp/views/fanout.txt` | `scripts/fanout.tcl` |
 | spare cells | `views/shp_top_spares.txt` (committed), `build/shp/views/` | `scripts/spare_report.tcl` |
 
@@ -67,48 +70,52 @@ section 8 of it says which model the chip uses in which mode.
 
 ## Targets and results
 
-The targets of release 1.1 are given in the following table with the figures
-of release 1.0.1 beside them. The 1.1 figures come from run r7 (commit
-821f380, design commit 821f380), which recorded them in `runs/signoff.csv` with the
-sign-off command, and run r8, the release run of commit f6a0e55, rebuilt
-the same layout, netlist and views. Rows that name a script come from the project's own scripts on
-the same database.
+The targets of release 1.2 are given in the following table with the figures
+of release 1.1 beside them. The 1.2 figures come from run r9 (design commit
+41fe1de, views commit 3a0d26b), the sign-off of the candidate whose ECO round
+is that of the release, and run r10, the release run of commit 3a0d26b,
+rebuilt it (`runs/r10_release.rst`). `runs/signoff.csv` was recorded by run
+r9a, whose ECO round left one net over the slew limit (`runs/r9_spares.rst`),
+and every figure of r9 lies within 2 % of it. Rows that name a script come
+from the project's own scripts on the r9 database.
 
-| Figure | Release 1.0.1 (run r5) | Target of 1.1 | Release 1.1 (run r7) | Met |
+| Figure | Release 1.1 (run r7) | Target of 1.2 | Release 1.2 (run r9) | Met |
 |---|---|---|---|---|
-| Setup, SS, `func` | +32.5 ps | at least +20 ps | +28.8 ps | yes |
-| Hold, FF, both modes | +3.9 ps | at least +3.9 ps | +4.9 ps | yes |
-| Synthesized cells | 53,359 | at most 50,000 | 49,400 | yes |
-| Placed standard cells, taps apart | 61,880 | at most 55,000 | 53,259 | yes |
-| Cell area | 8,294 um² | at most 7,500 um² | 6,786 um² | yes |
-| Starting utilization, frozen outline | 56.39 % | aim 54 %, at most 55 % | 54.77 % (`scripts/utilization.tcl`) | yes |
-| Power, bench workload, TT | 73.26 mW | at most 70.0 mW | 63.27 mW | yes |
-| Port-register skew, SS | 25.7 ps, with an ECO clock chain | at most 50 ps from the tree stage, no ECO clock buffer | 22.8 ps at the tree stage, 16.5 ps signed off, no clock buffer in the ECO round | yes |
+| Setup, SS, `func` | +28.8 ps | at least +20 ps | +26.2 ps | yes |
+| Hold, FF and SS, both modes | +4.9 ps (FF), +6.0 ps (SS) | at least +6 ps | +8.8 ps (FF), +14.7 ps (SS) | yes |
+| Synthesized cells | 49,400 | at most 50,000 | 49,400 | yes |
+| Placed standard cells, taps and spares apart | 53,259 | at most 55,000 | 53,228 | yes |
+| Spare cells | none | 1 % to 2 % of the cell area, every register within 20 um of each type | 975 cells in 65 clusters, 109.9 um², 1.62 %; worst reach 18.82 um (`scripts/spare_report.tcl`) | yes |
+| Cell area, spares included | 6,786 um² | at most 7,500 um² | 6,895.8 um² | yes |
+| Starting utilization, frozen outline | 54.77 % | at most 55 % without spares | 54.77 % without spares, 55.18 % with them (`scripts/utilization.tcl`) | yes |
+| Power, bench workload, TT | 63.27 mW | at most 70.0 mW | 63.54 mW | yes |
+| Port-register skew, SS | 22.8 ps at the tree stage | at most 50 ps from the tree stage, no ECO clock buffer | 17.8 ps at the tree stage, 19.5 ps signed off, no clock buffer in the ECO round | yes |
+| Trial metal-only ECO | none | frozen, equiv, rtl, layout and timing pass | trial t1 on run r9a: all pass but `electrical`, failed on r9a's own net; @@T2ROW@@ (`runs/r9_eco_trial.rst`) | @@T2MET@@ |
 
 The specification's limits (`signoff/shp.limits.toml`, locked) are given in
-the following table with the figures of run r7.
+the following table with the figures of run r9.
 
-| Target | Limit | Measured (r7) | Met |
+| Target | Limit | Measured (r9) | Met |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, func | 1,000 ps | setup slack +28.8 ps (closure goal +20 ps) | yes |
-| Hold at SS and FF, both modes | 0 ps | +4.9 ps (FF), +6.0 ps (SS) | yes |
+| Core clock, SS 0.63 V 100 C, func | 1,000 ps | setup slack +26.2 ps (closure goal +20 ps) | yes |
+| Hold at SS and FF, both modes | 0 ps | +8.8 ps (FF), +14.7 ps (SS) | yes |
 | Fabric clock | 2,500 ps | no path below the slack above | yes |
-| Shift mode, both clocks | 10 ns | setup +521.5 ps, hold +4.9 ps | yes |
+| Shift mode, both clocks | 10 ns | setup +534.4 ps, hold +8.8 ps | yes |
 | Throughput | 15 bits per lane per cycle | 15.0 (120 at 8 lanes), bench workload | yes |
 | Lanes | 7 to 8 | 8 | yes |
 | Latency, write to shaped output | at most 528, identical | 520 for every beat of every bench run | yes |
-| Static IR drop, 4 mW per SRAM | 2 % per rail | 0.86 % (6.0 mV) | yes |
-| SLVT share | at most 28 % | 0.91 % (`scripts/slvt_share.tcl`) | yes |
+| Static IR drop, 4 mW per SRAM | 2 % per rail | 0.86 % (6.05 mV) | yes |
+| SLVT share | at most 28 % | 0.87 % (`scripts/slvt_share.tcl`) | yes |
 | Distribution fanout | 16 loads, clones named | 13 loads, all named (`scripts/fanout.tcl`) | yes |
 | Outline | die 27,440 to 27,450 um², rectangle 1.4:1 | 140.40 x 195.48 um (27,445 um²), core 138.24 x 193.32 um | yes |
 | Starting utilization | 54 % | 54.77 % for this netlist in the frozen outline | yes |
-| Clock-pin slew (ASAP7, TT) | 60 ps | 26.6 ps | yes |
-| Port-register skew (ASAP7) | 50 ps | 16.5 ps (SS) | yes |
-| Placed cells | about 50,000 | 53,259 routed, 49,400 synthesized; the ceiling is 100,000 | yes |
+| Clock-pin slew (ASAP7, TT) | 60 ps | 28.8 ps | yes |
+| Port-register skew (ASAP7) | 50 ps | 19.5 ps (SS) | yes |
+| Placed cells | about 50,000 | 54,203 routed with 975 spares, 49,400 synthesized; the ceiling is 100,000 | yes |
 | DRC, LVS, routing | clean | 0 markers beyond stock rules, LVS pass, 0 router violations | yes |
-| Stage table | reported | `runs/r7/stage_table.rst`; least register-to-register slack +38.0 ps, branch-cost lookup; +28.8 ps on the corrected-beat inputs | yes |
+| Stage table | reported | `runs/r9/stage_table.rst`; least register-to-register slack +44.1 ps, branch-cost lookup; +26.2 ps on the corrected-beat input `cor_data[125]` | yes |
 | Coverage, mutants | (project) | 100 % lines, 99.0 % branches; 93 % of mutants, 100 % of control mutants, locked bench | yes |
-| Liberty at SS and FF, both modes | (project) never better than sign-off by over 1 ps | 4,852 port checks, each equal to flat timing to the report's 0.1 ps (models 1.1, `runs/r7/view_check.txt`) | yes |
+| Liberty at SS and FF, both modes | (project) never better than sign-off by over 1 ps | 4,852 port checks, each equal to flat timing to the report's 0.1 ps (models 1.2, `runs/r9/view_check.txt`) | yes |
 
 ## What is closed and what is open
 
