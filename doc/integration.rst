@@ -663,3 +663,21 @@ A spare flop on the wrong clock for the fix has its clock pin moved to a leaf
 of the other clock in the same script. A register of the fix that needs a
 clock gate is built as a free-running flop with a multiplexer feedback from a
 spare AO22x1.
+
+9.3 Trial
+---------
+
+The procedure was tried on the layout of release 1.2 with the change of
+``tests/eco/change.rst``, which counts a run of discarded read beats as one
+protocol error. One cluster, ``spare_c53`` in the east band, gave the new
+flop and six gates, and one connection was broken. The layout kept every cell
+and its place (0 cells added, removed, resized or moved), the sign-off
+command counted 88 nets with changed wires, setup stayed at +26.2 ps and hold
+at FF went from +8.8 ps to +8.9 ps (trial t3). ``frozen``, ``equiv``, ``rtl``
+and every layout and timing check passed. The route of the touched nets can
+stop on a pin that the change does not touch (DRT-1231). The change script
+then takes that pin off its net and puts it back, so that the net is routed
+again, as the trial's script does for one scan-enable pin. A full route of
+the block keeps the base layers but can move slews and hold, which a
+metal-only change must mend with spares, since a threshold swap is a change
+of the implant.

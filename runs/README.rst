@@ -37,7 +37,8 @@ r8     11_eco      +28.8         0           +4.9       0         0          6,7
 r9a    11_eco      +28.5         0           +8.6       0         0          6,895 um2   ``r9_spares.rst``
 r9     11_eco      +26.2         0           +8.8       0         0          6,896 um2   ``r9_spares.rst``
 t1     12_meco     +29.4         0           +8.7       0         0          6,895 um2   ``r9_eco_trial.rst``
-@@T2LINE@@
+t2     12_meco     +27.6         0           +7.3       0         0          6,896 um2   ``r9_eco_trial.rst``
+t3     12_meco     +26.2         0           +8.9       0         0          6,896 um2   ``r9_eco_trial.rst``
 @@R10LINE@@
 =====  ==========  ============  ==========  =========  ========  =========  ==========  ==========================
 
@@ -77,9 +78,9 @@ end of attempt r6i of 1.1 (equal inputs, equal ``1_synth.v`` to
 ``5_gpl.odb``) and failed sign-off on one slew after its ECO round had to
 route the whole block again. Run r9 repeated the ECO round with the
 electrical repair 10 % below the limits and an SLVT swap for slew after the
-route, and gave SIGNOFF PASS (``r9_spares.rst``). Trials t1 and t2 carried
+route, and gave SIGNOFF PASS (``r9_spares.rst``). Trials t1 to t3 carried
 the metal-only ECO of ``tests/eco`` through on the databases of r9a and r9
-(``r9_eco_trial.rst``). Run r10 is the release run of 1.2 (``r10_release.rst``).
+(``r9_eco_trial.rst``). t1 and t2 failed ``electrical`` only, t3 passed. Run r10 is the release run of 1.2 (``r10_release.rst``).
 Cell area of 1.2 includes 109.9 um2 of spares.
 
 The timing models of release 1.0.1 were derived on the r4 database in the

@@ -1,6 +1,6 @@
-===========================================
-Trial t1: metal-only ECO on the spares
-===========================================
+=================================================
+Trials t1 to t3: metal-only ECO on the spares
+=================================================
 
 1. Change
 =========
@@ -127,4 +127,94 @@ rebuilt                             the committed views are those of the release
 record, levels                      the recorded figures are the release's, and no level is hardened below
 ==================================  =============================================================
 
-@@T2@@
+4. Trials t2 and t3 on run r9
+=============================
+
+Trial t2 repeated ``make eco-trial`` on the database of run r9, the layout
+of release 1.2. The route of the touched nets among the old wires stopped
+on a pin that the change does not touch:
+
+.. code-block:: text
+
+   ECO: 7 spares used, 14 nets to route again
+   [ERROR DRT-1231] Pin g_lane\[5\].u_acs.decision_q\[0\]$_SDFF_PP0_/SE does not have access point
+   ECO: detailed routing of the touched nets stopped: DRT-1231
+   ECO: wires of all 53983 signal nets removed, the block is routed again
+
+The stage then routed every net again, which is still a metal-only change
+(``frozen`` passed with 0 cells added, removed, resized or moved), but the
+new route put one net over the slew limit, the same net as in run r9a:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 122 s
+           fail slew/func/SS: 2 pins over; worst _56055_/A2 0.3303 ns (at most 0.32), _56054_/A 0.3302 ns (at most 0.32)
+   SIGNOFF FAIL shp_eco (not signed off): 22 passed; failed: electrical; not applicable: antenna; not run: lock, bench, coverage, mutants, gatesim, rebuilt, levels, goals, faults, record
+
+A metal-only change cannot swap a cell's threshold flavour, as the ECO round
+does, because the implant is a base layer, so such a slew must be mended
+with a spare buffer. The sign-off command's notes on ECOs give the remedy
+for DRT-1231: the net of the pin is routed again as well. Trial t3 added
+that to the change script (the scan-enable net of
+``g_lane[5].u_acs.decision_q[0]`` is taken off and put back on its pin) and
+ran ``make meco`` and the sign-off of the trial in folders of their own
+(``build/eco3``), on the same database and netlist.
+
+The route of the 15 touched nets among the old wires then converged:
+
+.. code-block:: text
+
+   ECO: 7 spares used, 15 nets to route again
+   ECO: detailed routing of the touched nets left 0 violations
+   time                     1399 s
+
+The figures of trial t3 against those of run r9 are given in the following
+table.
+
+===========================  ===================  ===================
+Figure                       Run r9 (start)       Trial t3
+===========================  ===================  ===================
+cells added                  (start)              0
+cells removed, resized,      (start)              0, 0, 0
+moved
+nets rerouted                (start)              88
+setup slack, SS, func        +26.2 ps             +26.2 ps
+hold slack, SS               +14.7 ps             +14.6 ps
+hold slack, FF               +8.8 ps              +8.9 ps
+setup slack, SS, shift       +534.4 ps            +534.4 ps
+timed endpoints              23,192               23,194
+power, bench workload        63.54 mW             63.54 mW
+===========================  ===================  ===================
+
+Every check that was run passed:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 101 s
+   PASS  electrical   13 of 13 items passed, 112 s
+   PASS  slack        36 of 36 items passed, 116 s
+   PASS  frozen       3 of 3 items passed, 170 s
+   PASS  lvs          7 of 7 items passed, 253 s
+   PASS  rtl          6 of 6 items passed, 561 s
+   PASS  drc          3 of 3 items passed, 594 s
+   SIGNOFF PARTIAL shp_eco (not signed off): 23 passed; not applicable: antenna; not run: lock, bench, coverage, mutants, gatesim, rebuilt, levels, goals, faults, record
+
+The metal-only stage took 1,399 s and the sign-off of the trial 10 minutes.
+The checks left out are those of section 3, for the same reasons, and the
+design check ran. The committed change script is that of t3, and
+``make eco-trial`` runs it in ``build/eco``. It was not run again there
+after the scan-enable lines were added, and t3 ran its two steps by hand
+with ``-D layout=build/eco3/layout``.
+
+5. Findings
+===========
+
+- A route of only the touched nets works on a released database. It can
+  stop on DRT-1231 at an untouched pin, and rerouting that pin's net with
+  the change, as t3 did, clears it. The stage does not do this by itself:
+  it falls back to a full route, which kept the base layers but moved a slew
+  over the limit in t2.
+- Slew and hold after a full route must be mended with spares, since a
+  threshold swap changes the implant. No spare buffer was needed in t3.
+- The spare mix served the change from one cluster. No change of the mix
+  followed from the trials.

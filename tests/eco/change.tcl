@@ -50,3 +50,9 @@ eco_connect spare_c53_ao22 A2 eco_discard_seen_n
 eco_connect spare_c53_ao22 B2 eco_segment_open
 eco_connect spare_c53_ao22 Y  eco_read_error_next
 eco_connect _88800_ A eco_read_error_next
+
+# On the routed database of release 1.2 the router found no access point for
+# this scan-enable pin while the touched nets were routed among the old wires
+# (DRT-1231), so the net is routed again with the change.
+set scan_enable_net [net_of {g_lane\[5\].u_acs.decision_q\[0\]$_SDFF_PP0_} SE]
+eco_connect {g_lane\[5\].u_acs.decision_q\[0\]$_SDFF_PP0_} SE $scan_enable_net

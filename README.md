@@ -90,7 +90,7 @@ from the project's own scripts on the r9 database.
 | Starting utilization, frozen outline | 54.77 % | at most 55 % without spares | 54.77 % without spares, 55.18 % with them (`scripts/utilization.tcl`) | yes |
 | Power, bench workload, TT | 63.27 mW | at most 70.0 mW | 63.54 mW | yes |
 | Port-register skew, SS | 22.8 ps at the tree stage | at most 50 ps from the tree stage, no ECO clock buffer | 17.8 ps at the tree stage, 19.5 ps signed off, no clock buffer in the ECO round | yes |
-| Trial metal-only ECO | none | frozen, equiv, rtl, layout and timing pass | trial t1 on run r9a: all pass but `electrical`, failed on r9a's own net; @@T2ROW@@ (`runs/r9_eco_trial.rst`) | @@T2MET@@ |
+| Trial metal-only ECO | none | frozen, equiv, rtl, layout and timing pass | trial t3 on run r9: frozen, equiv, rtl, every layout and timing check pass; 0 cells added, 7 spares, 88 nets rerouted, setup +26.2 ps and hold +8.9 ps after (`runs/r9_eco_trial.rst`) | yes |
 
 The specification's limits (`signoff/shp.limits.toml`, locked) are given in
 the following table with the figures of run r9.
@@ -119,28 +119,45 @@ the following table with the figures of run r9.
 
 ## What is closed and what is open
 
-Level `shp` is signed off and released as 1.1: run r8 gave SIGNOFF PASS
-with the release bars in one uninterrupted `make signoff` from a clean
-checkout of f6a0e55, and the project's own scripts passed on the same
-database, the view check at every port and the comparison of the abstract
-with 1.0.1 among them (`runs/r8_release.rst`). Run r7 recorded the figures in
-`runs/signoff.csv`. `signoff/pending` holds no row. The README, run records
-and integration notes were completed in later commits, which change no file
-that the flow reads.
+Level `shp` is signed off and released as 1.2: @@R10VERDICT@@
+(`runs/r10_release.rst`). Run r9 gave SIGNOFF PASS on the same layout
+before it, with every project script passing, the view check at every port,
+the spare report and the comparison of the abstract with 1.0.1 among them.
+`signoff/pending` holds no row. The README, run records and integration notes
+were completed in later commits, which change no file that the flow reads.
 
 Closed: specification and interface documents, reference model, RTL,
 self-checking bench, constraints by mode, the flow to GDS with a scripted ECO
 round, hand-off views and integration notes, the setup margin of the
 branch-cost stage (goal +20 ps), timing models of both modes that reproduce
-sign-off at every port, uninterrupted release runs from clean checkouts, and
-the area and power recovery of release 1.1, every target of which is met
-(`runs/r6_recovery.rst`).
+sign-off at every port, uninterrupted release runs from clean checkouts, the
+area and power recovery of release 1.1 (`runs/r6_recovery.rst`), and the
+spare cells, metal-only ECO procedure and hold margin of release 1.2, every
+target of which is met (`runs/r9_spares.rst`, `runs/r9_eco_trial.rst`). The
+claim that no reader takes an SRAM's read data after a cycle without a read,
+on which the SRAM clock gate of 1.1 rests, is now asserted in every bench
+run, and a planted fault shows the assertion failing
+(`runs/sram_gate_assertion.rst`).
 
 Open and known weaknesses:
 
-- Hold at FF closes with +4.9 ps, the thinnest margin of the block, on the
-  fabric inputs. The chip's flat timing can read hold inside a block a few
-  picoseconds worse.
+- The ECO round routes the whole block again. A route of only the touched
+  nets among the old wires did not converge on the first 1.2 candidate
+  after 127 hold buffers, with 222 violations that ripping up their nets did
+  not clear, and the cause was not found. The full route takes about 26
+  minutes, and the metal-only stage keeps it only as a fallback.
+- Slew after the ECO round's route is mended by SLVT swaps of the drivers,
+  one in run r9, since the repair ahead of the route cannot see the new
+  wires.
+- runs/signoff.csv holds the figures of run r9a, recorded before its slew
+  failure was fixed. Every figure of runs r9 and r10 lies within 2 % of it
+  (setup 2.3 ps lower).
+- The metal-only stage routes the touched nets among the old wires, but on
+  the release database that route stopped on DRT-1231 at a pin the change
+  does not touch (trial t2), and the stage's fallback, a full route, moved
+  one slew over the limit. Trial t3 passed by rerouting that pin's net in the
+  change script. The stage does not yet reroute such a net by itself, and
+  `make eco-trial` was not run again after the change script gained it.
 - Every path through an SRAM is an estimate: the macro has a typical-only
   Liberty view, timed with a 10 % derate, and its power is the 4 mW of the
   specification plus the Liberty view's clock-pin energy. The SRAM clock gate
@@ -158,21 +175,20 @@ Open and known weaknesses:
 - Two mutants survive, both argued equivalent. RTL assertions check their
   premises in every bench run (`runs/mutant_assertions.rst`), but the mutation
   runs simulate without assertions, so the mutants stay survivors. The
-  mutation run of release 1.1 left the same two survivors as that of 1.0.1.
-- The change to the SRAM wrapper was shown by the locked bench and a reason
-  in the specification's terms, not by a formal proof, because the gated and
-  ungated macro clocks are not equivalent cycle by cycle.
+  mutation run of release 1.2 left the same two survivors as that of 1.0.1.
+- The SRAM clock gate rests on the assertion and the bench, not on a formal
+  proof, because the gated and ungated macro clocks are not equivalent cycle
+  by cycle. The assertion runs in RTL simulation only.
+- The spare flops stand in no scan chain, so a flop that an ECO takes into use
+  is not scanned. The spare reach is measured from cell centre to cell
+  centre, and the worst, 18.82 um, leaves 1.2 um to the 20 um of the target.
 - The clock tree's free subtree and its gated subtrees scale differently
   between corners, so a register on one can lead the mean at SS and trail
   it at FF. Port skew is met at every corner with room (sign-off `clocks`),
   but the tree stage balances at SS only.
-- From the global-route stage on, the `.odb` checkpoints of the release run
-  differ in their bytes from those of run r7, while their DEF, netlist,
-  parasitics and GDS are equal. The cause was not looked into.
-- Not tried for release 1.1: power recovery by downsizing (it had not ended
-  in 20 minutes at global route), smaller clock tree buffers (the tree draws
-  5.3 mW), and gating the 716 fabric-domain registers that run on `fab_clk`
-  unconditionally.
+- Not tried: power recovery by downsizing, smaller clock tree buffers (the
+  tree draws 5.9 mW), and gating the 716 fabric-domain registers that run on
+  `fab_clk` unconditionally.
 
 ## Using it
 
