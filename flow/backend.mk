@@ -8,7 +8,7 @@
 # detail route   route   9_route.odb                         flow/route.tcl
 # final          final   10_final.odb .def .v .sdc .spef     flow/final.tcl
 # layout         gds     10_final.gds                        flow/gds.py
-# ECO round      eco     11_eco.odb .def .v .spef .gds       flow/eco.tcl
+# ECO round      eco     11_eco.odb .def .v .spef .gds       flow/eco.tcl, flow/eco_slew.tcl
 # hand-off       views   views/                              flow/views.tcl
 #
 # The views come from VIEW_STAGE, which is the signed-off stage unless given.
@@ -53,7 +53,7 @@ $(BUILD_DIR)/hash/grt.md5:   flow/grt.tcl flow/common.tcl $(FLOW_COMMON) $(CONST
 $(BUILD_DIR)/hash/route.md5: flow/route.tcl flow/common.tcl $(FLOW_COMMON)
 $(BUILD_DIR)/hash/final.md5: flow/final.tcl flow/common.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 $(BUILD_DIR)/hash/gds.md5:   flow/gds.py
-$(BUILD_DIR)/hash/eco.md5:   flow/eco.tcl flow/eco_route.tcl flow/common.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+$(BUILD_DIR)/hash/eco.md5:   flow/eco.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/common.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 $(BUILD_DIR)/hash/views.md5: flow/views.tcl flow/common.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(MODEL_SCRIPTS)
 
 # The LEF and Liberty headers name the last commit of the design's inputs, so
@@ -90,6 +90,7 @@ $(FINAL_FILES) &: $(BUILD_DIR)/9_route.odb $(BUILD_DIR)/hash/final.md5
 
 $(ECO_FILES) &: $(BUILD_DIR)/10_final.odb $(BUILD_DIR)/10_final.spef $(BUILD_DIR)/hash/eco.md5
 	$(TIMED) $(OPENROAD_RUN) flow/eco.tcl > $(BUILD_DIR)/logs/11_eco.log 2>&1 || { tail -30 $(BUILD_DIR)/logs/11_eco.log; rm -f $(ECO_FILES); exit 1; }
+	$(TIMED) $(OPENROAD_RUN) flow/eco_slew.tcl > $(BUILD_DIR)/logs/11_eco_slew.log 2>&1 || { tail -30 $(BUILD_DIR)/logs/11_eco_slew.log; rm -f $(ECO_FILES); exit 1; }
 
 # ----------------------------------------------------------------------------
 # Metal-only ECO

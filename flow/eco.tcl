@@ -267,13 +267,5 @@ foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/11_eco.spef
 }
 
-# Drivers swapped for slew keep their layout and wires, so the parasitics
-# stand and only the database, the DEF and the netlist are written again.
-if {[llength [swap_slew_drivers]]} {
-    write_stage 11_eco
-    write_def     $build_dir/11_eco.def
-    write_verilog -remove_cells $physical_only $build_dir/11_eco.v
-}
-
 report_corners 11_eco
 port_skew_report $report_dir/11_eco_port_skew.txt [port_registers]
