@@ -39,7 +39,9 @@ r9     11_eco      +26.2         0           +8.8       0         0          6,8
 t1     12_meco     +29.4         0           +8.7       0         0          6,895 um2   ``r9_eco_trial.rst``
 t2     12_meco     +27.6         0           +7.3       0         0          6,896 um2   ``r9_eco_trial.rst``
 t3     12_meco     +26.2         0           +8.9       0         0          6,896 um2   ``r9_eco_trial.rst``
-@@R10LINE@@
+r9b    11_eco      +26.2         0           +8.8       0         0          6,896 um2   ``r9_spares.rst``
+r10    10_final    not run       not run     not run    0         0          not run     ``r10_release.rst``
+r10b   11_eco      not run       not run     not run    0         0          not run     ``r10_release.rst``
 =====  ==========  ============  ==========  =========  ========  =========  ==========  ==========================
 
 [1] With ideal clocks, before the clock tree.
@@ -80,7 +82,12 @@ route the whole block again. Run r9 repeated the ECO round with the
 electrical repair 10 % below the limits and an SLVT swap for slew after the
 route, and gave SIGNOFF PASS (``r9_spares.rst``). Trials t1 to t3 carried
 the metal-only ECO of ``tests/eco`` through on the databases of r9a and r9
-(``r9_eco_trial.rst``). t1 and t2 failed ``electrical`` only, t3 passed. Run r10 is the release run of 1.2 (``r10_release.rst``).
+(``r9_eco_trial.rst``). t1 and t2 failed ``electrical`` only, t3 passed. Run r10, the release run of 3a0d26b, was killed for memory in its ECO
+round, and r10b, continued in the same clone, showed that the ECO round
+wrote its database after extraction and lost the router's patches
+(``r10_release.rst``). Run r9b signed off the database of r9 at the flow
+that fixes this and recorded its figures. No release run of 1.2 has been
+made.
 Cell area of 1.2 includes 109.9 um2 of spares.
 
 The timing models of release 1.0.1 were derived on the r4 database in the

@@ -93,11 +93,17 @@ violation. One SRAM address net, driven by ``_55722_`` (AO21x1), still read
 323.6 ps of slew at SS against 320 ps after the route. The ECO round now
 ends by giving such a driver the SLVT twin of its cell, which has the same
 layout and pins, so no wire changes. In run r9 this was applied to the
-database of the round by the same procedure in a session of its own, and the
-release run does it inside the round (``r10_release.rst``).
+database of the round in a session of its own. The flow first did it inside
+the round, after extraction, which dropped the router's patches in release
+run r10b (``r10_release.rst``), and since 7161c83 ``flow/eco_slew.tcl`` does
+it in a session of its own, as run r9 did.
 
 Run r9 then built the views and gave SIGNOFF PASS with 29 checks, every
-project script passing (``r9/signoff_summary.txt``). Its main figures are
+project script passing (``r9/signoff_summary.txt``). Run r9b repeated the
+sign-off on the same database at commit e316643, whose flow makes the swap
+in ``flow/eco_slew.tcl`` and whose views differ from those of r9 only in the
+design commit of their headers, and recorded its figures in
+``runs/signoff.csv`` (``r9b/signoff_summary.txt``). Its main figures are
 given in the following table with those of release 1.1.
 
 ===================================  ==================  ==================
