@@ -15,11 +15,12 @@ covers the cluster's own extent and legalization. Each centre gets the 15
 cells of the cluster, packed in three rows, and only the spares are
 legalized, with every other cell locked. The stage took 14 s.
 
-Both runs placed 65 clusters, 975 cells of 109.9 um², which is 1.62 % of
+Runs r9a and r9 placed 65 clusters, 975 cells of 109.9 um², which is 1.62 % of
 the other standard-cell area of the signed-off database. The flop of 61
 clusters is clocked by ``core_clk`` and that of 4 clusters among the
-fabric registers by ``fab_clk``. The greedy cover was tried on the database
-of release 1.1 beforehand. With the sample points alone it gave 65 clusters
+fabric registers by ``fab_clk``. The greedy cover was tried beforehand on the
+placed database of attempt r6i of release 1.1, whose front end equals that
+of r9a. With the sample points alone it gave 65 clusters
 but left a register 19.1 um from a spare, and with the registers added as
 targets at 17 um it gave 65 clusters and a worst distance of 18.8 um.
 
@@ -68,7 +69,7 @@ of 6.8 um from the nearest new buffer. Removing the wires of the 136 nets
 that the violations name and routing them again, in two more rounds, left
 the same 222. The ECO round now removes every signal wire after its repair
 and routes the whole block again from new global guides, as the route stage
-does. That took 28 minutes and ended with no violation.
+does. The whole round then took 26 minutes and ended with no violation.
 
 The sign-off run of r9a then failed one check:
 
