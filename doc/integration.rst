@@ -25,8 +25,10 @@ they were, so the figures of run r6 on those hold for release 1.1. Run r8,
 the release run of commit f6a0e55, rebuilt the layout and the views of
 run r7 from a clean checkout. Figures of the
 timing models and the view check are marked "models 1.1" and come from the
-views of run r7. Figures marked "run r9" belong to the candidate of release 1.2, whose
-layout run r9 built and signed off (section 1.2). Figures marked "run r4" or "models 1.0.1" belong to release
+views of run r7. Figures marked "run r9" belong to release 1.2, whose
+layout run r9 built and signed off (section 1.2). Run r11, the release run
+of commit 21e3625, rebuilt every database of run r9 byte for byte from a
+clean checkout, and the views with them. Figures marked "run r4" or "models 1.0.1" belong to release
 1.0.1, whose layout is that of run r4.
 
 1.1 Changes in release 1.1
@@ -100,9 +102,10 @@ all SRAM timing and power (section 8.5).
 
 Release 1.2 keeps the die, the outline, every pin and the function of
 release 1.1, and adds spare cells and a procedure for metal-only changes
-(section 9). Its candidate, the database of run r9, passes sign-off, and its
-release run from a clean checkout is still to be made. The main figures are
-given in the following table.
+(section 9). Its layout is the database of run r9, which the release run
+r11 rebuilt byte for byte from a clean checkout of commit 21e3625 and signed
+off with the release bars. The main figures are given in the following
+table.
 
 ==================================  ========================  ========================
 Figure                              Release 1.1 (run r7)      Release 1.2 (run r9)

@@ -42,6 +42,7 @@ t3     12_meco     +26.2         0           +8.9       0         0          6,8
 r9b    11_eco      +26.2         0           +8.8       0         0          6,896 um2   ``r9_spares.rst``
 r10    10_final    not run       not run     not run    0         0          not run     ``r10_release.rst``
 r10b   11_eco      not run       not run     not run    0         0          not run     ``r10_release.rst``
+r11    11_eco      +26.2         0           +8.8       0         0          6,896 um2   ``r11_release.rst``
 =====  ==========  ============  ==========  =========  ========  =========  ==========  ==========================
 
 [1] With ideal clocks, before the clock tree.
@@ -86,8 +87,10 @@ the metal-only ECO of ``tests/eco`` through on the databases of r9a and r9
 round, and r10b, continued in the same clone, showed that the ECO round
 wrote its database after extraction and lost the router's patches
 (``r10_release.rst``). Run r9b signed off the database of r9 at the flow
-that fixes this and recorded its figures. No release run of 1.2 has been
-made.
+that fixes this and recorded its figures. Run r11 is the release run of 1.2,
+one ``make signoff`` with the release bars in a clean checkout of 21e3625.
+It rebuilt every database of r9 byte for byte, gave SIGNOFF PASS and passed
+every project script (``r11_release.rst``).
 Cell area of 1.2 includes 109.9 um2 of spares.
 
 The timing models of release 1.0.1 were derived on the r4 database in the

@@ -11,7 +11,8 @@ hardened flat on ASAP7 at 1.0 GHz as sign-off level `shp`, with six
 
 <img src="runs/shp_layout.png" width="300" alt="shp_top layout, run r9">
 
-Routed layout of run r9: macros dark blue, standard cells grey, buffers
+Routed layout of run r9, which the release run r11 of 1.2 rebuilt byte for
+byte: macros dark blue, standard cells grey, buffers
 orange, M7 signal wires green, and the 65 spare clusters framed red. Data
 flows west to east: write ports, the `u_data0/1` column, the bank channel,
 `u_data2/3`, the ACS band, the survivor column and the east ports.
@@ -20,33 +21,34 @@ flows west to east: write ports, the `u_data0/1` column, the bank channel,
 
 The releases are given in the following table, each with the run that
 signed it off. Release 1.0 was built at e35c275 and signed off at 709a4dd,
-one commit later, as `runs/r4_release.rst` records. Releases 1.0.1 and 1.1
-were built and signed off by one command at their own commits.
+one commit later, as `runs/r4_release.rst` records. Releases 1.0.1, 1.1 and
+1.2 were built and signed off by one command at their own commits.
 
 | Release | Commit | Run | Change |
 |---|---|---|---|
 | 1.0 | 709a4dd | r4 (`runs/r4_release.rst`) | first signed-off layout, views and integration notes |
 | 1.0.1 | 09277db | r5 (`runs/r5_release.rst`) | timing models with sign-off variation, models of `shift`, electrical limits, view check at every port; layout unchanged |
 | 1.1 | f6a0e55 | r8 (`runs/r8_release.rst`) | area and power recovery in the same footprint and pins: SRAM clocks gated, delay target on the branch-cost cone only, no gain buffering, scan chains stitched by clock leaf, port skew met by the clock tree stage; new layout, abstract and timing models |
+| 1.2 | 21e3625 | r11 (`runs/r11_release.rst`) | 65 spare cell clusters (975 cells, 1.62 % of the cell area) placed by a flow step of their own, the metal-only ECO stage `make meco` and its trial, hold of at least +6 ps (+8.8 ps), an assertion behind the SRAM clock gate; same footprint, pins and function; new layout, abstract, timing models and spare list |
 
 An earlier release is rebuilt from its own commit. In a clean clone placed
 beside the locked files, `git checkout COMMIT` and one
 `make signoff SIGNOFF_FLAGS=--release` rebuild its layout and views from
 committed files and sign them off. The release run of 1.0.1 rebuilt every checkpoint of 1.0 byte for byte
 (`runs/r5_release.rst`), and that of 1.1 rebuilt the layout, netlist,
-parasitics and views of run r7 (`runs/r8_release.rst`).
+parasitics and views of run r7 (`runs/r8_release.rst`), and that of 1.2
+every database of run r9 byte for byte, and its views (`runs/r11_release.rst`).
 
-Release 1.2 (65 spare cell clusters, the metal-only ECO stage and its trial,
-hold of at least +6 ps, an assertion behind the SRAM clock gate, in the same
-footprint, pins and function) is not released yet. Its candidate is the
-flow and views of commit e316643 with the figures of run r9b in
-`runs/signoff.csv`: run r9 built its layout and run r9b signed it off at
-e316643 with every project script passing (`runs/r9_spares.rst`). The release run r10 of the
-earlier candidate 3a0d26b was stopped by the kernel's out-of-memory killer,
-and the run continued from its final stage showed that its ECO round wrote
-the database after extraction, which dropped the router's patches
-(`runs/r10_release.rst`). 7161c83 fixed that flow fault. One uninterrupted
-`make signoff SIGNOFF_FLAGS=--release` of the candidate remains to be made.
+Release 1.2 is commit 21e3625, whose flow, constraints, RTL and views are
+those of e316643 (design commit 7161c83). Run r9 built its layout, run r9b
+signed it off and recorded the figures in `runs/signoff.csv`
+(`runs/r9_spares.rst`), and the release run r11, one uninterrupted
+`make signoff SIGNOFF_FLAGS=--release` in a clean clone of 21e3625 beside
+the locked files, rebuilt every database of run r9 byte for byte and gave
+SIGNOFF PASS with every project script passing in 113 minutes. An earlier
+release run, r10 of 3a0d26b, was stopped by the kernel's out-of-memory killer
+while trials shared the machine, and its continuation showed a flow fault
+that 7161c83 fixed (`runs/r10_release.rst`).
 
 Releases 1.1 and 1.2 keep the die, the outline and every pin of 1.0.1, so a
 chip that integrated 1.0.1 takes them with no floorplan change. `flow/pins.tcl`
@@ -83,10 +85,12 @@ section 8 of it says which model the chip uses in which mode.
 The targets of release 1.2 are given in the following table with the figures
 of release 1.1 beside them. The 1.2 figures come from run r9, whose database
 run r9b signed off at commit e316643 (design commit 7161c83) and recorded in
-`runs/signoff.csv` with the sign-off command. Rows that name a script come
-from the project's own scripts on the r9 database.
+`runs/signoff.csv` with the sign-off command, and which the release run r11
+of 21e3625 rebuilt byte for byte, with the same figures and the same reports
+of every project script. Rows that name a script come from the project's
+own scripts on that database.
 
-| Figure | Release 1.1 (run r7) | Target of 1.2 | Candidate 1.2 (run r9) | Met |
+| Figure | Release 1.1 (run r7) | Target of 1.2 | Release 1.2 (runs r9, r11) | Met |
 |---|---|---|---|---|
 | Setup, SS, `func` | +28.8 ps | at least +20 ps | +26.2 ps | yes |
 | Hold, FF and SS, both modes | +4.9 ps (FF), +6.0 ps (SS) | at least +6 ps | +8.8 ps (FF), +14.7 ps (SS) | yes |
@@ -126,13 +130,11 @@ the following table with the figures of run r9.
 
 ## What is closed and what is open
 
-Level `shp` is released as 1.1. The candidate of release 1.2 gave SIGNOFF
-PASS in run r9b at commit e316643, with every project script passing, the
-view check at every port, the spare report and the comparison of the
-abstract with 1.0.1 among them, but outside the locked files, so the lock
-check did not apply, and without the release bars. Its release run from a
-clean checkout has not been made (`runs/r10_release.rst`). `signoff/pending`
-holds no row.
+Level `shp` is released as 1.2 (commit 21e3625, release run r11), with
+SIGNOFF PASS under the release bars and the lock check, and every project
+script passing, the view check at every port, the spare report and the
+comparison of the abstract with 1.0.1 among them. `signoff/pending` holds no
+row.
 
 Closed: specification and interface documents, reference model, RTL,
 self-checking bench, constraints by mode, the flow to GDS with a scripted ECO
@@ -141,8 +143,8 @@ branch-cost stage (goal +20 ps), timing models of both modes that reproduce
 sign-off at every port, uninterrupted release runs from clean checkouts, the
 area and power recovery of release 1.1 (`runs/r6_recovery.rst`), and the
 spare cells, metal-only ECO procedure and hold margin of release 1.2, every
-target of which the candidate meets (`runs/r9_spares.rst`,
-`runs/r9_eco_trial.rst`), its release run apart. The
+target of which the release meets (`runs/r9_spares.rst`,
+`runs/r9_eco_trial.rst`, `runs/r11_release.rst`). The
 claim that no reader takes an SRAM's read data after a cycle without a read,
 on which the SRAM clock gate of 1.1 rests, is now asserted in every bench
 run, and a planted fault shows the assertion failing
@@ -158,11 +160,9 @@ Open and known weaknesses:
 - Slew after the ECO round's route is mended by SLVT swaps of the drivers,
   one in run r9, since the repair ahead of the route cannot see the new
   wires.
-- Release 1.2 has no release run. Run r10, one `make signoff` of 3a0d26b
-  with the release bars, was killed for memory in its ECO round while two
-  trials shared the machine. Continued in the same clone, its ECO round
-  wrote a database without the router's patches, a flow fault fixed since.
-  The next release run must have the machine to itself.
+- A release run needs about 22 GB in the ECO round's full route and 20 GB
+  in the detailed route. Run r10 was killed for memory with two trials on
+  the same 47 GB machine, so a release run must have the machine to itself.
 - The metal-only stage routes the touched nets among the old wires, but on
   the release database that route stopped on DRT-1231 at a pin the change
   does not touch (trial t2), and the stage's fallback, a full route, moved
