@@ -678,7 +678,9 @@ flop and six gates, and one connection was broken. The layout kept every cell
 and its place (0 cells added, removed, resized or moved), the sign-off
 command counted 88 nets with changed wires, setup stayed at +26.2 ps and hold
 at FF went from +8.8 ps to +8.9 ps (trial t3). ``frozen``, ``equiv``, ``rtl``
-and every layout and timing check passed. The route of the touched nets can
+and every layout and timing check passed. ``make eco-trial`` repeated it
+byte for byte on the database of the release run r11 (trial t4), with
+the stage taking 20 minutes and the whole trial 40. The route of the touched nets can
 stop on a pin that the change does not touch (DRT-1231). The change script
 then takes that pin off its net and puts it back, so that the net is routed
 again, as the trial's script does for one scan-enable pin. A full route of

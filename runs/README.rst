@@ -39,6 +39,7 @@ r9     11_eco      +26.2         0           +8.8       0         0          6,8
 t1     12_meco     +29.4         0           +8.7       0         0          6,895 um2   ``r9_eco_trial.rst``
 t2     12_meco     +27.6         0           +7.3       0         0          6,896 um2   ``r9_eco_trial.rst``
 t3     12_meco     +26.2         0           +8.9       0         0          6,896 um2   ``r9_eco_trial.rst``
+t4     12_meco     +26.2         0           +8.9       0         0          6,896 um2   ``r9_eco_trial.rst``
 r9b    11_eco      +26.2         0           +8.8       0         0          6,896 um2   ``r9_spares.rst``
 r10    10_final    not run       not run     not run    0         0          not run     ``r10_release.rst``
 r10b   11_eco      not run       not run     not run    0         0          not run     ``r10_release.rst``
@@ -90,7 +91,9 @@ wrote its database after extraction and lost the router's patches
 that fixes this and recorded its figures. Run r11 is the release run of 1.2,
 one ``make signoff`` with the release bars in a clean checkout of 21e3625.
 It rebuilt every database of r9 byte for byte, gave SIGNOFF PASS and passed
-every project script (``r11_release.rst``).
+every project script (``r11_release.rst``). Trial t4 then ran
+``make eco-trial`` as committed on the database of r11 and repeated t3 byte
+for byte (``r9_eco_trial.rst``).
 Cell area of 1.2 includes 109.9 um2 of spares.
 
 The timing models of release 1.0.1 were derived on the r4 database in the

@@ -204,9 +204,44 @@ The checks left out are those of section 3, for the same reasons, and the
 design check ran. The committed change script is that of t3, and
 ``make eco-trial`` runs it in ``build/eco``. It was not run again there
 after the scan-enable lines were added, and t3 ran its two steps by hand
-with ``-D layout=build/eco3/layout``.
+with ``-D layout=build/eco3/layout``. Trial t4 ran ``make eco-trial`` as
+committed after the release run (section 5).
 
-5. Findings
+5. Trial t4 on the release database
+====================================
+
+After the release run r11 (``r11_release.rst``), trial t4 ran
+``make eco-trial`` as committed in the clean clone of that run, with an
+empty ``HOME``, on the run's own ``build/shp/11_eco``, which is equal byte
+for byte to the database of run r9. It ran the directed test, synthesized
+the patched RTL, ran the metal-only stage with the committed change script
+and signed the result off, all in one command of 40 minutes. The route of
+the touched nets converged without the fallback:
+
+.. code-block:: text
+
+   ECO: 7 spares used, 15 nets to route again
+   ECO: detailed routing of the touched nets left 0 violations
+   openroad -no_init -no_splash -exit flow/metal_eco.tcl: 1219.86 s, 21866548 KB
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 157 s
+   PASS  rtl          6 of 6 items passed, 498 s
+   PASS  drc          3 of 3 items passed, 528 s
+   figures: synth_cells=49543 die_area_um2=27445 core_area_um2=26725 cell_area_um2=6895.8 wire_length_um=3.7042e+05 power_mw=63.537 period_ns=1 setup_slack_ns=0.026205 hold_slack_ns=0.008906 timed_endpoints=23194 ...
+   SIGNOFF PARTIAL shp_eco (not signed off): 23 passed; not applicable: antenna; not run: lock, bench, coverage, mutants, gatesim, rebuilt, levels, goals, faults, record
+
+The sign-off report gives ``cells_added`` 0 and ``nets_rerouted`` 88, setup
++26.2 ps at SS and hold +14.6 ps at SS and +8.9 ps at FF in both modes. The
+``12_meco`` database, DEF and netlist of t4 are equal byte for byte to those
+of t3, the SPEF differs in its ``*DATE`` line only, and the abstract and the
+four timing models differ only in their first line, which names the design
+commit (41fe1de for t3, 7161c83 for t4). So ``make eco-trial`` as committed
+repeats trial t3. The stage took 1,220 s here against 1,399 s in t3, which
+shared the machine with run r10 (``r10_release.rst``).
+
+6. Findings
 ===========
 
 - A route of only the touched nets works on a released database. It can

@@ -101,7 +101,7 @@ own scripts on that database.
 | Starting utilization, frozen outline | 54.77 % | at most 55 % without spares | 54.77 % without spares, 55.18 % with them (`scripts/utilization.tcl`) | yes |
 | Power, bench workload, TT | 63.27 mW | at most 70.0 mW | 63.54 mW | yes |
 | Port-register skew, SS | 22.8 ps at the tree stage | at most 50 ps from the tree stage, no ECO clock buffer | 17.8 ps at the tree stage, 19.5 ps signed off, no clock buffer in the ECO round | yes |
-| Trial metal-only ECO | none | frozen, equiv, rtl, layout and timing pass | trial t3 on run r9: frozen, equiv, rtl, every layout and timing check pass; 0 cells added, 7 spares, 88 nets rerouted, setup +26.2 ps and hold +8.9 ps after (`runs/r9_eco_trial.rst`) | yes |
+| Trial metal-only ECO | none | frozen, equiv, rtl, layout and timing pass | trial t3 on run r9: frozen, equiv, rtl, every layout and timing check pass; 0 cells added, 7 spares, 88 nets rerouted, setup +26.2 ps and hold +8.9 ps after; repeated byte for byte by `make eco-trial` on the release database (t4) (`runs/r9_eco_trial.rst`) | yes |
 
 The specification's limits (`signoff/shp.limits.toml`, locked) are given in
 the following table with the figures of run r9.
@@ -167,8 +167,9 @@ Open and known weaknesses:
   the release database that route stopped on DRT-1231 at a pin the change
   does not touch (trial t2), and the stage's fallback, a full route, moved
   one slew over the limit. Trial t3 passed by rerouting that pin's net in the
-  change script. The stage does not yet reroute such a net by itself, and
-  `make eco-trial` was not run again after the change script gained it.
+  change script. The stage does not yet reroute such a net by itself.
+  `make eco-trial` as committed (trial t4, after the release run) repeated
+  trial t3 byte for byte on the release database.
 - Every path through an SRAM is an estimate: the macro has a typical-only
   Liberty view, timed with a 10 % derate, and its power is the 4 mW of the
   specification plus the Liberty view's clock-pin energy. The SRAM clock gate
