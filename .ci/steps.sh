@@ -37,14 +37,15 @@ step eco_test   bash tests/eco/run.sh build/ci/eco
 # ----------------------------------------------------------------------------
 # Sign-off: lock, design, bench, coverage, mutants
 # ----------------------------------------------------------------------------
-step signoff_function signoff run signoff/shp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
+step signoff_function signoff run signoff/shp_1100.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
+step bench_1000 signoff run signoff/shp.toml --only lock,design,bench --out build/signoff/ci_1000 -j 8
 
 # ----------------------------------------------------------------------------
 # Flow through global placement, then its own checks
 # ----------------------------------------------------------------------------
 step flow_gpl   make gpl
 step floorplan  make check-floorplan CHECK_ODB=build/shp/5_gpl.odb
-step early      signoff run signoff/shp.toml --early build/shp/5_gpl.odb --out build/signoff/early -j 8
+step early      signoff run signoff/shp_1100.toml --early build/shp/5_gpl.odb --out build/signoff/early -j 8
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

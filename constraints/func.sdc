@@ -8,7 +8,16 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# Core period of the speed grade: 909 ps at 1.1 GHz, 1000 ps at 1.0 GHz. Each
+# sign-off level sets CORE_PERIOD_PS in the environment, and the flow sets
+# core_period_ps in its settings.
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period_ps $::env(CORE_PERIOD_PS)
+} elseif {![info exists core_period_ps]} {
+    error "func.sdc: no core period, set CORE_PERIOD_PS to 909 or 1000"
+}
+
+create_clock -name core_clk -period $core_period_ps [get_ports core_clk]
 create_clock -name fab_clk  -period 2500 [get_ports fab_clk]
 
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
@@ -87,13 +96,13 @@ set_port_budget fab_clk  1250 {fab_rst_n scan_in[7] scan_out[7]}
 
 # The clocks are asynchronous. Each crossing ends in a synchronizer or in a
 # register that loads held data after a synchronized request, so only the
-# delay is bounded, to one core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
+# delay is bounded, to one core period of the faster grade at both grades.
+set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
 # No hold relation exists between asynchronous clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 
 # Configuration, fabric reset and request into the core: the same bound as
 # the status crossing above.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 # No hold relation exists between asynchronous clocks.
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]

@@ -68,11 +68,11 @@ set_port_budget fab_clk  4000 {h* fab_rst_n scan_in[7] scan_out[7]}
 
 # The clocks stay asynchronous in shift. Each functional crossing ends in a
 # synchronizer or in a held register, so only the delay is bounded.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
 # No hold relation exists between asynchronous clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 
 # Fabric into core: the same bound as above.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 # No hold relation exists between asynchronous clocks.
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]

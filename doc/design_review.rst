@@ -155,9 +155,11 @@ planned has not run yet.
        in the ACS, 24 to 33 pins after synthesis, over the limit of 16 loads.
      - moderate
      - The branch-cost register of each lane is held in four copies
-       (``branch_cost_q``, ``branch_cost_q_copy1`` to ``_copy3``), one for
-       each quarter of the states. ``(* keep *)`` stands on each register's
-       own block, because on a declaration it does not stop the merge.
+       (``branch_cost_q``, ``branch_cost_q_copy1`` to ``_copy3``, named
+       ``coded_cost_q`` and ``coded_cost_q_copy1`` to ``_copy3`` from
+       release 1.3), one for each quarter of the states. ``(* keep *)`` stands
+       on each register's own block, because on a declaration it does not
+       stop the merge.
      - fanout report after routing (passed, run r2)
    * - The 520-cycle schedule moves the code bits one cycle later. A
        lane-enable mask that switched with the start of the next traceback
@@ -169,8 +171,10 @@ planned has not run yet.
    * - The traceback and east output gate closing after beat 255 leaves
        that beat on ``shp_data`` one cycle too long.
      - minor
-     - The gate stays open to T + 775, when ``shp_data`` loads 0
-       (*shp_top Specification*, section 10).
+     - The gate stayed open to T + 775, when ``shp_data`` loads 0. From
+       release 1.3 ``shp_data_q`` takes the ungated clock and loads 0 in
+       every cycle without a valid beat (*shp_top Specification*,
+       section 10).
      - ``+test=gaps`` with one idle cycle between groups (passed)
 
 2. Checks that needed no change
@@ -201,3 +205,116 @@ way, by working bank occupancy, the survivor overlap, the traceback against the
 next fill, gaps, resets at a bank switch and the traceback clock gates through
 it cycle by cycle. It holds, and the last two rows of the table above are the
 faults that this review found in the documents.
+
+4. Review of the 1.1 GHz speed grade
+====================================
+
+The plan of the 1.1 GHz grade (``core_clk`` at 909 ps, level ``shp_1100``)
+and the limits of that level were reviewed in the same way before the grade
+was built, by one reading that had the requirements, the plan, the limits of
+both levels and the records of release 1.2. It worked the budgets, the limits
+and the mode changes through at 909 ps. Every finding in the following table
+failed on the plan or the limits as they then stood, and both were corrected
+for each. The findings are numbered on from the nine of the first review,
+which are the first nine rows of section 1. The last row is the change to the
+branch-cost stage that followed finding 13, with the check that it changes no
+output. Every covering run in this table is planned, since none has yet run
+on the design of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covering test or run
+   * - 10
+     - At 909 ps the corrected-beat inputs keep 229 ps inside the block. Their
+       minimum input delay is 0 from the mean clock, so hold at FF needs a
+       delay of the port register's lag behind the mean plus its hold time
+       plus 8 ps, and that delay costs two to three times as much at SS. The
+       worst input of run r9 (``cor_data[125]``, +26.2 ps at 1,000 ps) falls
+       to about -65 ps, and moving its register beside the pin gains only a
+       few ps of wire.
+     - serious
+     - Every east port register sits beside its pin in a placement fence of
+       its own along the east edge and takes the ungated core clock, so no
+       gate delay adds to its offset from the mean. The window that must
+       close is stated: the hold delay needed at FF, scaled to SS, plus setup
+       time and clock offset, within 229 ps (*shp_top Specification*,
+       section 13).
+     - placed and routed runs at 909 ps that report, for the worst east
+       inputs, the hold delay, its cost at SS and the port registers' offset
+       from the mean at SS and FF, and sign-off setup and hold at SS and FF
+       at level ``shp_1100``, in the 1.3 candidate runs and the release run
+       of 1.3 (run table) (planned)
+   * - 11
+     - The limits of level ``shp_1100`` kept the latency rule of level
+       ``shp``, at most 528 cycles and identical for every beat. A build of
+       519 or 521 cycles, for example one with an extra lookup stage and no
+       stage removed, passes them, while the channel sequencers are
+       scheduled against the released 520.
+     - serious
+     - Goals of level ``shp_1100`` hold the latency at exactly 520 cycles,
+       as minimum and maximum.
+     - the latency goals of level ``shp_1100`` (minimum and maximum 520) and
+       the testbench's latency figures at both levels (planned)
+   * - 12
+     - The core reset and scan ports were budgeted in ``func`` at 50 % of the
+       period. At 909 ps that leaves 454.5 ps outside, so the block would
+       take 45 ps of the 500 ps that a chip which integrated the 1.0 GHz part
+       routes for them.
+     - serious
+     - An entry ahead of the general one in the limits of level ``shp_1100``
+       holds ``core_rst_n`` and ``scan_*`` at 500 ps in ``func``, and the
+       constraints give them 500 ps at both grades.
+     - sign-off ``sdc`` check of level ``shp_1100`` (planned)
+   * - 13
+     - The plan gave the branch-cost stage as 70 to 90 ps short at 909 ps,
+       which is the case of the east inputs. From its +44.1 ps in run r9 the
+       stage is about 47 ps short at zero slack and about 67 ps short of the
+       +20 ps closure goal.
+     - minor
+     - Figures corrected. The stage was then shortened without a new cycle
+       (last row).
+     - stage table at 909 ps before and after the change (planned)
+   * - 14
+     - The minimum core reset of 16 cycles loses its spare cycle at 909 ps.
+       With the fabric at 2.5 ns the status handshake's 10 ns of fabric time
+       are 11 core cycles, and with the three core edges and the latch cycle
+       it takes all 15 cycles of logic reset that a 16-cycle pulse gives.
+     - minor
+     - The minimum is re-derived as 17 cycles (15.5 ns) at 909 ps, with one
+       cycle spare, and stays 16 cycles at 1,000 ps (*shp_top
+       Specification*, section 8.2).
+     - testbench reset runs (``+test=reset_min``, ``+test=core_reset``) at
+       both levels, at 16 cycles with the fabric at 2.5 core periods, where
+       14 cycles are needed, and the directed reset runs of ``tests/grade``
+       at 17 cycles with the core at 909 ps and the fabric at 2.5 ns
+       (planned)
+   * - 15
+     - Power scales to about 69.9 mW at 1.1 GHz (the 63.54 mW of run r9
+       times 1.1) before any added register or repair, and the grade had no
+       power budget. The plan also still gave a latency of 519 cycles and
+       ungated SRAM clocks.
+     - minor
+     - Power is held to 77 mW at 1.1 GHz, the 70 mW budget scaled with the
+       clock, and each SRAM is taken at 4.4 mW for the IR drop. The plan now
+       gives the latency and SRAM clocks of the design.
+     - sign-off power and IR drop at both levels (planned)
+   * -
+     - Change to the branch-cost stage. The branch-cost unit registers only
+       the coded costs of cells 1 and 3 (5 bits, 80 register bits per lane)
+       in place of the full branch cost (6 bits, 96 bits). Leaving out the
+       costs of cells 0 and 2 must change no decision, tie or output beat.
+     - none, it holds
+     - None needed. The code bits never touch cells 0 and 2, so their costs
+       are the same on all four branches of a step. They add the same amount
+       to every path metric and cancel in every compared difference, modulo
+       1024 as well, and the worst compared difference is 376, so 10-bit
+       metrics still hold (*shp_top Specification*, sections 3.3 and 13).
+     - the locked testbench on the new RTL at both levels, with every shaped
+       beat checked against the model, the lane unit test,
+       ``make lane-test`` (planned), and the argument in the fix column

@@ -13,9 +13,16 @@ are given for ``LANES`` = 8. With ``LANES`` = 7 the user data is 105 bits and
 the cell data 112 bits wide. The coding of a step is defined in *shp_top
 Specification*, section 3.
 
+The block comes in two speed grades from one layout, with ``core_clk`` at
+1.0 GHz (1,000 ps) or 1.1 GHz (909 ps). Every port, budget, latency in cycles
+and behaviour given here is the same at both grades, and only the minimum core
+reset of section 8.1 differs. The grades are defined in *shp_top
+Specification*, section 2.
+
 A port budget is the delay outside the block, counted from the mean clock
-arrival at the port registers. Every port of the block also has a budget of
-40 % of the 10 ns period in the ``shift`` mode.
+arrival at the port registers. The budgets below apply in ``func`` and are the
+same in ns at both grades. Every port of the block also has a budget of 40 % of
+the 10 ns period in the ``shift`` mode.
 
 2. Ports
 ========
@@ -28,10 +35,10 @@ The clock and reset ports are listed in the following table.
 ===============  ===  =====  ==========  ===============  ==========================================
 Port             Dir  Width  Clock       Budget           Meaning
 ===============  ===  =====  ==========  ===============  ==========================================
-``core_clk``     in   1                                   core clock, 1.0 GHz
-``core_rst_n``   in   1      async       50 % of period   core reset, active low
+``core_clk``     in   1                                   core clock, 1.1 GHz or 1.0 GHz by grade
+``core_rst_n``   in   1      async       500 ps           core reset, active low, timed on ``core_clk``
 ``fab_clk``      in   1                                   fabric clock, 400 MHz, asynchronous to ``core_clk``
-``fab_rst_n``    in   1      async       50 % of period   fabric reset, active low
+``fab_rst_n``    in   1      async       1,250 ps         fabric reset, active low, timed on ``fab_clk``
 ===============  ===  =====  ==========  ===============  ==========================================
 
 2.2 Write and user-data ports
@@ -54,8 +61,8 @@ Port             Dir  Width  Clock       Budget           Meaning
 2.3 Channel ports
 -----------------
 
-The east-edge ports are listed in the following table. Each is driven or
-captured by a flop at the east edge.
+The east-edge ports are listed in the following table. Each is launched or
+captured by a register beside its pin on the ungated ``core_clk``.
 
 ===============  ===  =====  ==========  ===============  ==========================================
 Port             Dir  Width  Clock       Budget           Meaning
@@ -99,15 +106,18 @@ The scan ports are listed in the following table. The testbench holds
 ===============  ===  =====  ==========  ===============  ==========================================
 Port             Dir  Width  Clock       Budget           Meaning
 ===============  ===  =====  ==========  ===============  ==========================================
-``scan_in``      in   8      per chain   50 % of period   chain inputs, chain i at bit i. Unread in RTL
-``scan_out``     out  8      per chain   50 % of period   chain outputs. Tied to 0 in RTL
-``scan_en``      in   1      core, fab   50 % of period   shift enable, 1 in ``shift``
-``scan_mode``    in   1      core, fab   50 % of period   test mode, 1 in ``shift``. Bypasses the reset synchronizers
+``scan_in``      in   8      per chain   500 / 1,250 ps   chain inputs, chain i at bit i. Unread in RTL
+``scan_out``     out  8      per chain   500 / 1,250 ps   chain outputs. Tied to 0 in RTL
+``scan_en``      in   1      core, fab   500 ps           shift enable, 1 in ``shift``
+``scan_mode``    in   1      core, fab   500 ps           test mode, 1 in ``shift``. Bypasses the reset synchronizers
 ===============  ===  =====  ==========  ===============  ==========================================
 
-Chains 0 to 6 are on ``core_clk`` and chain 7 on ``fab_clk``. In ``shift``
-``scan_en`` reaches the scan flops and clock gates of both domains, and each
-domain captures it against its own clock with the 40 % budget of that mode.
+Chains 0 to 6 are on ``core_clk`` and chain 7 on ``fab_clk``. In ``func`` the
+chain ports of ``core_clk``, ``scan_en`` and ``scan_mode`` have a budget of
+500 ps on ``core_clk``, and the ports of chain 7 one of 1,250 ps on
+``fab_clk``. In ``shift`` ``scan_en`` reaches the scan flops and clock gates of
+both domains, and each domain captures it against its own clock with the 40 %
+budget of that mode.
 
 3. Write port
 =============
@@ -268,11 +278,19 @@ between, the order is free.
 ----------------
 
 Both resets are asynchronous at the ports and must be held low for at least
-their minimum lengths, 16 ``core_clk`` cycles for ``core_rst_n`` and 4
-``fab_clk`` cycles for ``fab_rst_n``. The clocks must run during reset. The
-logic of a domain enters reset at the third rising edge of its clock after its
-reset port falls, and leaves reset at the third rising edge after the port
-rises. Each edge can be one later if the port changes within the setup time of
+the minimum lengths of the following table. The clocks must run during reset.
+
+===============  ======================  ===========================  ============
+Reset            Grade                   Minimum low time             Time
+===============  ======================  ===========================  ============
+``core_rst_n``   1.0 GHz (1,000 ps)      16 ``core_clk`` cycles       16 ns
+``core_rst_n``   1.1 GHz (909 ps)        17 ``core_clk`` cycles       15.5 ns
+``fab_rst_n``    both                    4 ``fab_clk`` cycles         10 ns
+===============  ======================  ===========================  ============
+
+A ``core_rst_n`` pulse of 16 ns meets both grades. The logic of a domain
+enters reset at the third rising edge of its clock after its reset port falls,
+and leaves reset at the third rising edge after the port rises. Each edge can be one later if the port changes within the setup time of
 the synchronizer. The derivation of the minimum lengths is in *shp_top
 Specification*, section 8.
 

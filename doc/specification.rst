@@ -6,10 +6,10 @@ shp_top Specification
 =========
 
 The block ``shp_top`` shapes QLC program data for four ONFI channels and
-inverts the shaping on read. It is hardened flat on ASAP7 as the single
-sign-off level ``shp``. Eight lanes (parameter ``LANES``) each take one 15-bit
-user step per core cycle and map it onto four QLC cells through the product's
-Gray map. Each lane runs a 16-state, rate 1/2 shaping code over a buffered group
+inverts the shaping on read. It is hardened flat on ASAP7 as one layout that
+is signed off at two speed grades (section 2). Eight lanes (parameter
+``LANES``) each take one 15-bit user step per core cycle and map it onto four
+QLC cells through the product's Gray map. Each lane runs a 16-state, rate 1/2 shaping code over a buffered group
 of 256 steps and keeps the path of least cell cost. The read inverse takes the
 corrected cell words back from the channels' LDPC decoders and returns the user
 data.
@@ -25,27 +25,53 @@ it.
 2. Targets
 ==========
 
-The targets below are the specification's limits. The sign-off configuration
-holds them, and no target is relaxed.
+One layout serves two speed grades, which differ only in the period of
+``core_clk`` in ``func``. The layout is closed at 909 ps, and each grade is
+signed off as a level of its own, with its own locked limits and the same
+constraint files. The function, the latency in cycles, the die, the outline,
+every pin, the fabric clock, the shift mode, the uncertainties, the derates and
+every port budget in ns are the same at both grades. The grades differ as the
+following table shows.
+
+==========================  ===================================  ===================================
+Item                        1.0 GHz grade                        1.1 GHz grade
+==========================  ===================================  ===================================
+Sign-off level              ``shp``                              ``shp_1100``
+``core_clk`` in ``func``    1,000 ps                             909 ps
+Latency limit               at most 528 cycles                   exactly 520 cycles
+Latency of the design       520 cycles, 520 ns                   520 cycles, 473 ns
+Power, bench workload, TT   at most 70 mW                        at most 77 mW
+SRAM power for IR drop      4 mW each                            4.4 mW each
+==========================  ===================================  ===================================
+
+The 1.1 GHz grade replaces a 1.0 GHz part in place, so its port budgets stay in
+ns (the routes outside the block do not shorten with the clock) and its latency
+is held at the released 520 cycles, against which the channel sequencers are
+scheduled. Its power and SRAM figures are those of 1.0 GHz scaled with the
+clock.
+
+The targets below are the specification's limits at both grades. The sign-off
+configuration holds them, and no target is relaxed.
 
 =========================  ==================================================================
 Target                     Value
 =========================  ==================================================================
-Core clock                 1.0 GHz (1,000 ps) at SS, 0.63 V, 100 C. Hold at SS and FF
+Core clock                 period of the grade at SS, 0.63 V, 100 C. Hold at SS and FF
 Fabric clock               400 MHz (2,500 ps), asynchronous to the core clock
 Uncertainty                setup 30 ps on ``core_clk`` and 75 ps on ``fab_clk``, hold 8 ps
 Modes                      functional, and scan shift at 100 MHz
 Test                       full scan, synchronous resets and clock gating throughout
 Throughput                 15 user bits per lane per core cycle (120 at eight lanes)
 Lanes                      7 to 8
-Latency                    at most 528 core cycles from write input to shaped output, identical for every beat
+Latency                    write input to shaped output, identical for every beat, limit of the grade
 West edge                  400 ps input and output delay (write input, user-data output)
 East edge                  650 ps input and output delay (channel interface)
 North edge                 1,250 ps (AHB-Lite)
+Resets and scan ports      in ``func``, 500 ps on ``core_clk`` and 1,250 ps on ``fab_clk``
 Outline                    rectangle, 1.4:1, long edges west and east, 54 % starting utilization
 Layers                     signals on M1 to M7, M8 and M9 carry power
 Vt mix                     SLVT at most 28 % of cells, LVT unrestricted
-Static IR drop             2 % per rail, with 4 mW per SRAM
+Static IR drop             2 % per rail, with the SRAM power of the grade
 Fanout                     after routing, no register of the branch-cost, cost-table or lane-enable distribution drives more than 16 loads, and each clone is named after its RTL register
 Stage table                worst routed SS register-to-register delay of every encode and search stage
 =========================  ==================================================================
@@ -122,6 +148,18 @@ lower-numbered predecessor (2q) mod 16. The subtraction must be taken in this
 order, because the reverse order would give a tie to u = 1. The new metric is
 M\ :sub:`k`\ (q) = cand(d\ :sub:`k`\ (q)).
 
+The implementation leaves the costs of cells 0 and 2 out of the search. The
+code bits change only positions 6 and 14, which lie in cells 1 and 3, so the
+costs of cells 0 and 2 are the same on all four branches of a step. The
+branch-cost unit therefore looks up cells 1 and 3 only and registers the coded
+cost cc\ :sub:`k`\ (i), the cost of cell 1 plus the cost of cell 3 for code-bit
+index i, and the ACS adds cc\ :sub:`k` where the definition adds
+bc\ :sub:`k`. Every metric held in the ACS is then M\ :sub:`k`\ (q) less
+F\ :sub:`k`, the sum of the cell 0 and cell 2 costs of steps k to 255, which is
+the same for every state. F\ :sub:`k` cancels in cand(1) - cand(0), modulo 1024
+as well, so every decision, every tie and every shaped word equal those of the
+definition. The start metrics are applied to the coded costs in the same way.
+
 3.4 Traceback and disabled lanes
 --------------------------------
 
@@ -151,11 +189,11 @@ estimates at eight lanes.
 Unit                           Function                                                                     Cells (est.)
 =============================  ===========================================================================  ===============
 ``shp_acs`` (per lane)         16 add-compare-select units, 160 metric flops, 16 decision bits              28,000
-``shp_bmu`` (per lane)         local cost-table copy, cell cost lookups, four branch costs                  5,000
+``shp_bmu`` (per lane)         local cost-table copy, cost lookups of cells 1 and 3, four coded costs       5,000
 ``shp_tbu`` (per lane)         4-bit traceback state, code bits, masking by the lane enable                 1,000
 ``shp_wr_if``, ``shp_isf``     write port registers, beat and group count, zone capture, ``wr_ready``, ISF  1,500
 ``shp_bank_ctl``               bank rotation, addresses, zone per bank, read-data multiplexers              4,000
-``shp_sh_out``                 east output port registers                                                   300
+``shp_sh_out``                 east output port registers on the ungated core clock                         300
 ``shp_rd_inv``, ``shp_sf``     corrected-beat registers, segment framing, syndrome formers, user port       2,000
 ``shp_ahb_regs``               AHB-Lite slave and register file on ``fab_clk``                              1,500
 ``shp_cfg_cdc``, ``shp_cfg``   configuration and status crossings, core shadow                              2,000
@@ -211,7 +249,7 @@ w(j) written to data bank g mod 4                                T + j + 1      
 search reads step k from the data bank                           T + 257 + (255 - k)         T + 512 - k
 read data of step k registered in the bank channel               end of T + 258 + (255 - k)  end of T + 513 - k
 cost table and lane enables taken from the shadow                T + 258                     T + 258
-branch costs of step k registered                                end of T + 259 + (255 - k)  end of T + 514 - k
+coded costs of step k registered                                 end of T + 259 + (255 - k)  end of T + 514 - k
 add-compare-select of step k, decisions registered at its end    A + 255 - k                 T + 515 - k
 decisions of step k written to survivor bank g mod 2             A + 256 - k                 T + 516 - k
 traceback reads step j from the survivor bank and the data bank  A + 257 + j                 T + 517 + j
@@ -226,14 +264,14 @@ ACS loads its start metrics in the cycle in which it would otherwise recurse.
 
 The register-to-register stages of the following table are the ones that the
 stage table reports from routed SS timing. Stages must be balanced rather than
-deepened, because the latency leaves only the reserve of 5.3.
+deepened, because the latency is fixed at 520 cycles (5.3).
 
 ==========================  =================================================================
 Stage                       Path
 ==========================  =================================================================
 fill                        west port registers, inverse syndrome former, data bank write
 search read                 data bank read, bank multiplexer, bank channel register
-branch cost                 bank channel register, 16:1 cost lookups, four-cost sums, branch-cost register
+branch cost                 bank channel register, 16:1 cost lookups of cells 1 and 3, two-cost sums, coded-cost register
 add-compare-select          metric registers, add, compare, select, metric and decision registers
 decision write              decision registers, survivor bank write
 traceback state             survivor bank read, traceback state, code-bit registers
@@ -262,8 +300,12 @@ T + 518 + j: the data word in the bank channel (``trace_word_q``) and the code
 bits in ``shp_tbu``, which are XORed one cycle later. The lane-enable mask of
 the traceback moves with them. It loads at the end of T + 518 and applies in
 T + 519 to T + 774, so beat 255 of group g is masked with group g's enable and
-not with that of group g + 1. The 9-cycle reserve between 519 and the limit of
-528 cycles leaves 8 cycles.
+not with that of group g + 1.
+
+The limit of level ``shp`` (528 cycles) left a reserve of 8 cycles. Level
+``shp_1100`` holds the latency at exactly 520 cycles, and one layout serves
+both grades, so no reserve is left. A stage added anywhere must be removed
+elsewhere.
 
 5.4 Bank rotation
 -----------------
@@ -334,7 +376,7 @@ phase completes.
 
 A search takes the cost table of its group's zone and the lane enables from the
 shadow in cycle T + 258 and keeps them for the group and its traceback. The
-copies of the active cost table, the branch costs and the lane enables are
+copies of the active cost table, the coded costs and the lane enables are
 replicated in RTL so that no register drives more than 16 loads. Each copy is
 named after its source register with a suffix and marked ``(* keep *)``,
 because synthesis otherwise merges equal registers. The fanout report checks
@@ -353,19 +395,28 @@ captures it. A read returns a copy at most 32 ``fab_clk`` cycles old.
 The clocks are given in the following table. The SDC clock names equal the port
 names.
 
-=============  ===========  ==============  ====================================================
-Clock          ``func``     ``shift``       Notes
-=============  ===========  ==============  ====================================================
-``core_clk``   1,000 ps     10 ns           setup uncertainty 30 ps, hold 8 ps
-``fab_clk``    2,500 ps     10 ns           setup uncertainty 75 ps, hold 8 ps, asynchronous
-=============  ===========  ==============  ====================================================
+=============  ========================  ==============  ====================================================
+Clock          ``func``                  ``shift``       Notes
+=============  ========================  ==============  ====================================================
+``core_clk``   909 ps or 1,000 ps        10 ns           setup uncertainty 30 ps, hold 8 ps
+``fab_clk``    2,500 ps                  10 ns           setup uncertainty 75 ps, hold 8 ps, asynchronous
+=============  ========================  ==============  ====================================================
+
+``constraints/func.sdc`` takes the core period in ps from the environment
+variable ``CORE_PERIOD_PS``, which each sign-off level sets in its ``func``
+mode (909 for ``shp_1100``, 1000 for ``shp``). Where the variable is not set,
+as in the flow, it takes ``core_period_ps`` from the flow's settings, which is
+909, so the layout is closed at the faster grade.
 
 Timing uses 5 % OCV on cells and nets, and 10 % on the SRAMs, which have a
 typical view only. Setup is judged at SS, and hold at SS and FF. Every signal
 that crosses between the clocks enters the other domain through a
 ``shp_sync`` or is the data of a holding register that is stable while it is
-captured. Each such path is bounded by a maximum delay of 1.0 ns without a hold
-check. Each SRAM clock is gated with the SRAM's chip enable.
+captured. Each such path is bounded by a maximum delay of 909 ps without a hold
+check, in both directions, in both modes and at both grades, because one layout
+must meet the faster grade. The bound is at most one period of the receiving
+clock in every case, as 1.0 ns was at 1,000 ps, so the edge counts of section 13
+hold at both grades. Each SRAM clock is gated with the SRAM's chip enable.
 
 8. Resets
 =========
@@ -388,12 +439,16 @@ its reset port rises, which is the first edge at which it works normally.
 
 The minimum reset lengths are given in the following table.
 
-===============  ==========================  ============
-Reset            Minimum low time            Time
-===============  ==========================  ============
-``core_rst_n``   16 ``core_clk`` cycles      16 ns
-``fab_rst_n``    4 ``fab_clk`` cycles        10 ns
-===============  ==========================  ============
+===============  ================  ==========================  ============
+Reset            Grade             Minimum low time            Time
+===============  ================  ==========================  ============
+``core_rst_n``   1.0 GHz           16 ``core_clk`` cycles      16 ns
+``core_rst_n``   1.1 GHz           17 ``core_clk`` cycles      15.5 ns
+``fab_rst_n``    both              4 ``fab_clk`` cycles        10 ns
+===============  ================  ==========================  ============
+
+A core reset of 16 ns meets both grades, because it is longer than 17 cycles
+of 909 ps.
 
 The synchronizer can add or lose one cycle at each end of the pulse, so a port
 pulse of N cycles holds the logic in reset for at least N - 1 cycles.
@@ -410,18 +465,34 @@ reset, so that the holding register cannot load while the fabric still captures
 it. The core's request falls in the first reset cycle. The fabric sees the low
 request within three ``fab_clk`` edges (7.5 ns) and drops its acknowledge at the
 next edge (10 ns). The core sees the low acknowledge within three ``core_clk``
-edges more (13 ns). The 15 cycles of logic reset that a 16-cycle pulse gives
-cover these 13 cycles and the cycle allowed for the latch, with one to spare.
+edges more. The fabric's part is fixed in ns, so it takes more core cycles at
+the faster grade. The following table counts the core cycles with the fabric
+at 2.5 ns.
+
+===================================================  ===========  ===========
+Part of the core reset                               1,000 ps     909 ps
+===================================================  ===========  ===========
+fabric drops its acknowledge (10 ns)                 10 cycles    11 cycles
+core sees the low acknowledge (three edges)          3 cycles     3 cycles
+latch of the clock gates                             1 cycle      1 cycle
+needed                                               14 cycles    15 cycles
+logic reset of the minimum pulse (N - 1)             15 cycles    16 cycles
+spare                                                1 cycle      1 cycle
+===================================================  ===========  ===========
+
+At 909 ps a 16-cycle pulse would give exactly the 15 cycles needed, with none
+to spare, so the minimum at that grade is 17 cycles.
 
 The fabric reset must clear the register file, both handshakes at the fabric
 end, and the core's shadow enable. A 4-cycle pulse holds the fabric logic in
 reset for at least 3 ``fab_clk`` cycles (7.5 ns), which clears gated and
 ungated flops alike. The synchronized fabric reset reaches the core through one
-more ``shp_sync``, and a 7.5 ns pulse spans at least seven ``core_clk`` edges,
-so the core always sees it. The fabric's request falls in the first reset
-cycle, and the core sees it and drops its acknowledge within four ``core_clk``
-edges (4 ns), so the configuration handshake is idle at both ends before the
-fabric leaves reset. The status handshake sets no bound, because the core
+more ``shp_sync``, and a 7.5 ns pulse spans at least seven ``core_clk`` edges
+at 1,000 ps and eight at 909 ps, so the core always sees it. The fabric's
+request falls in the first reset cycle, and the core sees it and drops its
+acknowledge within four ``core_clk`` edges (4 ns at 1,000 ps, 3.6 ns at
+909 ps), so the configuration handshake is idle at both ends before the fabric
+leaves reset. The status handshake sets no bound, because the core
 changes its holding register only while its own request is low, and the fabric
 captures it only after it sees that request rise.
 
@@ -485,9 +556,10 @@ bits are masked by that group's lane enable from an ungated register, so a
 disabled lane emits exactly w.
 
 Further gates serve the fill (write port registers and inverse syndrome
-former), the search read channel, the traceback and east output, the read
-inverse and the configuration shadow. The following table gives the window of
-each gate that follows a group, relative to the group's T.
+former), the search read channel, the traceback read register
+(``trace_word_q``), the read inverse and the configuration shadow. The
+following table gives the window of each gate that follows a group, relative to
+the group's T.
 
 =========================  ======================  =====================================
 Gate                       Open                    Reason for the end
@@ -495,8 +567,14 @@ Gate                       Open                    Reason for the end
 lane search                T + 258 to T + 515      last decisions registered
 lane traceback             T + 518 to T + 773      last code bits registered
 search read channel        T + 258 to T + 513      last search read registered
-traceback and east output  T + 518 to T + 775      ``shp_data`` loads 0 after beat 255
+traceback read register    T + 518 to T + 773      last traceback data word registered
 =========================  ======================  =====================================
+
+The traceback read gate is enabled by ``trace_data_valid_q`` alone. The east
+port registers, ``shp_data_q`` among them, take the ungated ``core_clk``, so
+that no gate delay stands between them and the mean clock arrival that the
+port budgets count from. ``shp_data_q`` loads 0 in every cycle without a valid
+beat.
 
 The fill gate is open while ``wr_ready`` is 1 or a fill write is due, the read
 gate while any read-side stage holds a valid beat, and the shadow gate for a
@@ -565,7 +643,8 @@ x (um)       Contents
 49 to 66     ``u_data2`` and ``u_data3``, pins facing west into the channel
 66 to 104    eight ACS lanes as horizontal rows (about 28,000 cells, 47 % of the band)
 104 to 121   ``u_surv0`` and ``u_surv1``, pins facing east
-121 to 135   traceback units, east port registers, corrected-beat registers, syndrome formers
+121 to 135   traceback units, syndrome formers
+135 to 138   east port fence, 3.24 um wide, holding every ``cor_*`` and ``shp_*`` port register with its port and hold buffers
 ===========  ========================================================================================
 
 Every band beside a macro is at least 14 um wide, so its rows get taps. The two
@@ -587,9 +666,13 @@ North    AHB ports, ``fab_clk`` and ``fab_rst_n``, between x 0 and 66
 South    ``core_clk`` (in the ACS band), ``core_rst_n``, scan ports
 =======  =================================================================================
 
-The east ports are driven and captured only by flops placed at the east edge,
-and every other output is driven straight from a flop and every other input
-goes straight into one.
+Every ``cor_*`` input is captured and every ``shp_*`` output launched by a
+register beside its pin. These registers, with the buffers between them and
+their pins, sit in a placement fence of their own (region ``east_ports``)
+3.24 um wide along the east edge of the core, which keeps every other cell
+out. The flow places each of them in the row of its pin and adds the cells of
+every later repair to the fence before it legalizes. Every other output is
+driven straight from a flop, and every other input goes straight into one.
 
 11.4 Clocking
 -------------
@@ -598,7 +681,7 @@ goes straight into one.
 group of flops, and the tree is built from there to the bands on both sides.
 The port budgets count from the mean clock arrival at the registers, so the
 port registers at the west and east edges are kept near the mean insertion
-delay.
+delay. The east port registers take the ungated ``core_clk`` (section 10).
 ``fab_clk`` enters on the north edge beside the AHB slave, and its tree serves
 the north end of the west band only.
 
@@ -663,57 +746,86 @@ to a nearby leaf of that clock.
 =============================
 
 The main sizes and margins follow from the rules above, as the following table
-summarizes. The derivations are given below it.
+summarizes for both grades. The derivations are given below it, with the port
+budgets and crossing bounds in tables of their own.
 
-============================  ===============================================
-Quantity                      Value
-============================  ===============================================
-Branch cost                   0 to 60, 6 bits
-Worst compared difference     496, below 512
-Path metric                   10 bits
-Latency reserve               8 cycles (528 - 520)
-East budget inside            350 ps
-West budget inside            600 ps
-North budget inside           1,250 ps
-SRAM read stage               240 ps of the 1,000 ps period (estimate)
-IR drop budget                12.6 mV per rail
-Configuration copy            6 ``fab_clk`` + 9 ``core_clk`` cycles, within 16 + 16
-Status copy age               about 12 ``fab_clk`` cycles, within 32
-============================  ===============================================
+============================  ===================================  ===================================
+Quantity                      1,000 ps                             909 ps
+============================  ===================================  ===================================
+Branch cost (definition)      0 to 60                              0 to 60
+Coded cost (registered)       0 to 30, 5 bits                      0 to 30, 5 bits
+Worst compared difference     376, below 512                       376, below 512
+Path metric                   10 bits                              10 bits
+Latency reserve               8 cycles (528 - 520)                 none
+SRAM read stage               240 ps of 1,000 ps (estimate)        240 ps of 909 ps (estimate)
+IR drop budget                12.6 mV per rail                     12.6 mV per rail
+SRAM current at 0.63 V        6.3 mA (4 mW)                        7.0 mA (4.4 mW)
+============================  ===================================  ===================================
 
-**Branch cost.** Four cell costs of at most 15 add up to at most 60, which
-needs 6 bits.
+**Branch cost.** Four cell costs of at most 15 add up to at most 60. The coded
+cost of 3.3 holds cells 1 and 3 only, so it is at most 30 and needs 5 bits. The
+four coded costs of a lane take 20 bits, and the four copies of section 6 take
+80 register bits per lane. Up to release 1.2 the full branch cost was
+registered, 6 bits and 96 register bits per lane. Its lookup stage, from the
+search read register to that register, had the least register-to-register
+slack of run r9, +44.1 ps at 1,000 ps, which is about 47 ps short at 909 ps.
+Leaving out cells 0 and 2 removes two lookups and one adder level from the
+stage. The stage stays one cycle, so the stage count and the latency are
+unchanged.
 
-**Metric width.** At step 255 the compared successor metrics differ by at most
-256, and the branch costs by at most 60. After n steps the states that can reach
-state 0 have metrics of at most 60 n, and the others lie between 256 and
-256 + 60 n. The worst compared difference therefore grows to
-256 + 60 x 3 + 60 = 496 at step 252. From step 251 down every state reaches
-every other within four steps, so the metrics of one step spread by at most 240,
-and no compared difference exceeds 300. Because 496 < 512, the sign of the
+**Metric width.** The metrics held in the ACS differ from those of 3.3 by the
+same amount in every state, so every compared difference is the same in both,
+and it is bounded here with coded costs. At step 255 the compared successor
+metrics differ by at most 256, and the coded costs by at most 30. After n steps
+the states that can reach state 0 have metrics of at most 30 n, and the others
+lie between 256 and 256 + 30 n. The worst compared difference therefore grows
+to 256 + 30 x 3 + 30 = 376 at step 252. From step 251 down every state reaches
+every other within four steps, so the metrics of one step spread by at most 120,
+and no compared difference exceeds 150. Because 376 < 512, the sign of the
 10-bit modulo difference equals the sign of the true difference. The chosen
 path always ends in state 0. A path that ends elsewhere can be brought to state
-0 by changing its last four inputs, which costs at most 240 and so less than
+0 by changing its last four inputs, which costs at most 120 and so less than
 the start penalty of 256.
 
-**Latency reserve.** The schedule of 5.2 gives 520 cycles against the limit of
-528, which leaves 8 cycles for balancing stages.
+**Latency reserve.** The schedule of 5.2 gives 520 cycles. Against the limit of
+528 at level ``shp`` that leaves 8 cycles for balancing stages, but level
+``shp_1100`` allows exactly 520 and the layout is shared (5.3).
 
-**Port budgets.** The east edge leaves 1,000 - 650 = 350 ps inside the block,
-of which the setup uncertainty takes 30 ps. The 128 output bits and 128 input
-bits therefore go straight between the port and a flop at the east edge. The
-west edge leaves 600 ps, and the north edge 1,250 ps of the ``fab_clk`` period.
+**Port budgets.** A port budget is fixed in ns at both grades, so the room
+inside the block is the period less the budget and the setup uncertainty. The
+following table gives it for each group of ports in ``func``.
+
+=================================================================  ==========  =========  ==========  ==========
+Ports                                                              Clock       Outside    1,000 ps    909 ps
+=================================================================  ==========  =========  ==========  ==========
+east (``shp_*``, ``cor_*``)                                        core_clk    650 ps     320 ps      229 ps
+west (``wr_*``, ``usr_*``)                                         core_clk    400 ps     570 ps      479 ps
+``core_rst_n``, ``scan_en``, ``scan_mode``, scan chains 0 to 6     core_clk    500 ps     470 ps      379 ps
+north (``h*``), ``fab_rst_n``, scan chain 7                        fab_clk     1,250 ps   1,175 ps    1,175 ps
+=================================================================  ==========  =========  ==========  ==========
+
+The core reset and scan ports keep 500 ps at 909 ps rather than half the
+period, because a chip that integrated the 1.0 GHz part routes them alike.
+
+The east edge is the tight case. At 909 ps its 229 ps must hold the port
+register's setup time, its clock offset from the mean arrival and, on an
+input, any hold delay at SS. An input's minimum delay is 0 from the mean clock,
+so hold at FF needs a delay of the register's lag behind the mean plus its hold
+time plus the 8 ps hold uncertainty, and that delay costs two to three times as
+much at SS. Every east input and output therefore goes straight between its
+pin and a register beside it (11.3) on the ungated clock (section 10). An east
+input closes when the hold delay that it needs at FF, scaled to SS, plus the
+register's setup time and clock offset at SS fits in 229 ps.
 
 **SRAM read stage.** The macro's read data is valid 218 ps after the clock,
 which is 240 ps with the 10 % derate. The search read stage holds only this
 read, the bank multiplexer and the short wire into the bank channel register.
-The cost lookup and the four-cost sum take the next cycle.
+The lookups of cells 1 and 3 and the coded-cost sums take the next cycle.
 
 **IR drop.** The specification's limit is 2 % per rail. At the SS supply of
 0.63 V this is 12.6 mV. The sign-off IR check runs at the typical corner, whose
 supply is 0.7 V, where 2 % is 14 mV. The design holds to 12.6 mV on each of
-``VDD`` and ``VSS``, so it also meets the limit at the slow corner's supply. At
-4 mW each, a macro draws about 6.3 mA at 0.63 V.
+``VDD`` and ``VSS``, so it also meets the limit at the slow corner's supply.
 
 **Crossing bounds.** Each step of a four-phase handshake takes at most three
 edges of the receiving clock, two for the synchronizer and one to respond. A
@@ -722,10 +834,22 @@ round of the configuration handshake is therefore 6 ``fab_clk`` and 6
 the next, and the shadow takes the data three ``core_clk`` edges after that
 load, so the write is in the shadow within 6 ``fab_clk`` plus 9 ``core_clk``
 cycles. The bound of 16 plus 16 cycles leaves room for the phase of the two
-clocks. A status round is likewise 6 ``fab_clk`` and 6 ``core_clk`` edges, or
-21 ns. A read sees data that is at most one round plus the load-to-capture time
-of 3 ``fab_clk`` and 1 ``core_clk`` edges old, about 30 ns or 12 ``fab_clk``
-cycles, against the bound of 32.
+clocks. A status round is likewise 6 ``fab_clk`` and 6 ``core_clk`` edges, and
+a read sees data that is at most one round plus the load-to-capture time of
+3 ``fab_clk`` and 1 ``core_clk`` edges old, against the bound of 32 ``fab_clk``
+cycles (80 ns). These counts hold at both grades, and the following table gives
+the times that they make with the fabric at 2.5 ns.
+
+==========================================  ======================  ======================
+Bound                                       1,000 ps                909 ps
+==========================================  ======================  ======================
+configuration copy, 6 fab + 9 core          15 + 9 = 24 ns          15 + 8.2 = 23.2 ns
+configuration bound, 16 fab + 16 core       40 + 16 = 56 ns         40 + 14.5 = 54.5 ns
+status round, 6 fab + 6 core                15 + 6 = 21 ns          15 + 5.5 = 20.5 ns
+status copy age, round + 3 fab + 1 core     29.5 ns (11.8 fab)      28.9 ns (11.5 fab)
+==========================================  ======================  ======================
+
+The reset bounds that mix the two clocks are derived in 8.2.
 
 14. Figures of the testbench
 ============================
@@ -742,7 +866,18 @@ Line                              Meaning
 ``FIGURE latency_max_cycles N``   greatest write-to-output latency over every checked beat of the run
 ================================  ========================================================================
 
+The testbench takes the core period in ns as the plusarg ``+period_ns`` and runs
+``fab_clk`` at 2.5 core periods. The runs of level ``shp_1100``, its power
+workload among them, therefore run the core at 909 ps and the fabric at
+2.27 ns, and the runs of level ``shp`` run 1,000 ps and 2.5 ns. At 2.27 ns the
+fabric is faster than in the chip, so the fabric's share of the power at
+1.1 GHz is taken slightly high, and the reset and crossing cases of that level
+take fewer core cycles than at the grade's own clocks. The directed test in
+``tests/grade`` runs the reset and configuration cases at those clocks, the
+core at 909 ps and the fabric at 2.5 ns, with the core reset at the minimum of
+8.2.
+
 The project's own scripts measure what the sign-off command does not measure,
 which is the SLVT share, register fanout in the three distributions, the stage
-table, utilization, clock skew and insertion delay. No figure has been measured
-yet. The run records in ``runs/`` will hold them.
+table, utilization, clock skew and insertion delay. The run records in
+``runs/`` hold them.

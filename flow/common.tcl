@@ -320,3 +320,137 @@ proc macro_columns {core_width macro_width} {
     set survivor  [expr {$core_width - $band_east - $macro_width}]
     return [dict create data_west $band_west data_east $data_east survivor $survivor]
 }
+
+# ----------------------------------------------------------------------------
+# East port registers
+# ----------------------------------------------------------------------------
+
+# Cells between each east pin and its port register, the register included:
+# port buffers, hold buffers and the reset gate of a valid bit. Returns a dict
+# of pin name to instances, nearest the pin first.
+proc east_port_cells {} {
+    global east_port_patterns
+    set block [ord::get_db_block]
+    set cells [dict create]
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set matched 0
+        foreach pattern $east_port_patterns {
+            if {[string match $pattern $name]} {
+                set matched 1
+            }
+        }
+        if {!$matched} {
+            continue
+        }
+        set found {}
+        set nets [list [$bterm getNet]]
+        set register ""
+        for {set depth 0} {$depth < 6 && $register eq "" && [llength $nets]} {incr depth} {
+            set next {}
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    set output [$iterm isOutputSignal]
+                    if {[$bterm getIoType] eq "INPUT" ? $output : !$output} {
+                        continue
+                    }
+                    if {[lsearch -exact $found $inst] >= 0} {
+                        continue
+                    }
+                    if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [[$inst getMaster] isBlock]} {
+                        continue
+                    }
+                    lappend found $inst
+                    if {[[$inst getMaster] isSequential]} {
+                        set register $inst
+                        continue
+                    }
+                    foreach term [$inst getITerms] {
+                        if {[$term getSigType] ne "SIGNAL" || [$term getNet] eq "NULL"} {
+                            continue
+                        }
+                        if {[$bterm getIoType] eq "INPUT" ? [$term isOutputSignal] : [$term isInputSignal]} {
+                            lappend next [$term getNet]
+                        }
+                    }
+                }
+            }
+            set nets $next
+        }
+        if {$register eq ""} {
+            error "east port $name reaches no register within six cells"
+        }
+        dict set cells $name $found
+    }
+    if {![dict size $cells]} {
+        error "no east port matches $east_port_patterns"
+    }
+    return $cells
+}
+
+# The east port cells join a fence along the east edge of the core, which
+# keeps every other cell out. Cells added by repair join it before each
+# legalization. With places, each cell first moves to the row of its pin.
+proc fence_east_ports {{move 0}} {
+    global east_port_strip
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set core   [$block getCoreArea]
+    set region [$block findRegion east_ports]
+    if {$region eq "NULL"} {
+        set region [odb::dbRegion_create $block east_ports]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region [expr {[$core xMax] - round($east_port_strip * $dbu)}] [$core yMin] \
+            [$core xMax] [$core yMax]
+        odb::dbGroup_create $region east_port_cells
+    }
+    set group [$block findGroup east_port_cells]
+    set added 0
+    dict for {name insts} [east_port_cells] {
+        set pin_box [[$block findBTerm $name] getBBox]
+        set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        foreach inst $insts {
+            if {[$inst getGroup] eq "NULL"} {
+                $group addInst $inst
+                incr added
+            }
+            if {$move} {
+                set width [[$inst getMaster] getWidth]
+                $inst setLocation [expr {[$core xMax] - $width}] $pin_y
+            }
+        }
+    }
+    puts "east port fence: $added cells added, [llength [$group getInsts]] in all"
+}
+
+# Nets from each east input pin to its port register
+proc east_input_nets {} {
+    set block [ord::get_db_block]
+    set nets {}
+    dict for {name insts} [east_port_cells] {
+        set bterm [$block findBTerm $name]
+        if {[$bterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set db_nets [list [$bterm getNet]]
+        foreach inst $insts {
+            if {[[$inst getMaster] isSequential]} {
+                continue
+            }
+            foreach term [$inst getITerms] {
+                if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+                    lappend db_nets [$term getNet]
+                }
+            }
+        }
+        foreach net $db_nets {
+            set found [get_nets -quiet [$net getName]]
+            if {[llength $found] != 1} {
+                error "east input net [$net getName] is not found in the timing graph"
+            }
+            lappend nets $found
+        }
+    }
+    return $nets
+}

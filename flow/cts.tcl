@@ -405,6 +405,55 @@ estimate_parasitics -placement
 port_skew_report $report_dir/7_cts_port_skew.txt $port_list
 
 # ----------------------------------------------------------------------------
+# Early clock for the core reset
+# ----------------------------------------------------------------------------
+
+# The synchronized core reset reaches about 4,000 synchronous resets through
+# a buffer tree of a dozen levels, which at 909 ps ends about 90 ps short at
+# placement. Its second synchronizer stage therefore takes the clock from
+# higher up the tree, at least reset_lead_ps ahead of the mean register. Its
+# own input comes from the first stage, which the early edge only eases for
+# hold, and its loads lie hundreds of ps of logic away.
+set reset_lead_ps 80
+
+set reset_register [get_cells $reset_launch_register]
+if {[llength $reset_register] != 1} {
+    error "expected one register for $reset_launch_register, found [llength $reset_register]"
+}
+set reset_name  [get_full_name $reset_register]
+set reset_clock [[$block findInst $reset_name] findITerm CLK]
+set feeds {}
+set inst [[[$reset_clock getNet] getFirstOutput] getInst]
+while {[is_tree_buffer $inst]} {
+    set net [[$inst getFirstInput] getNet]
+    lappend feeds [$net getName]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        break
+    }
+    set inst [$driver getInst]
+}
+set mean_ps [expr {[mean_register_arrival core_clk slow] * 1e12}]
+set report [open $report_dir/7_cts_reset_clock.txt w]
+puts $report [format "%-40s %10s %10s" feed "arrival" "mean"]
+set arrival_ps [expr {[dict get [pin_arrivals $reset_name/CLK] core_clk slow] * 1e12}]
+puts $report [format "%-40s %7.1f ps %7.1f ps" [[$reset_clock getNet] getName] $arrival_ps $mean_ps]
+foreach feed $feeds {
+    if {$arrival_ps <= $mean_ps - $reset_lead_ps} {
+        break
+    }
+    $reset_clock disconnect
+    $reset_clock connect [$block findNet $feed]
+    estimate_parasitics -placement
+    set arrival_ps [expr {[dict get [pin_arrivals $reset_name/CLK] core_clk slow] * 1e12}]
+    puts $report [format "%-40s %7.1f ps %7.1f ps" $feed $arrival_ps $mean_ps]
+}
+close $report
+if {$arrival_ps > $mean_ps - $reset_lead_ps} {
+    puts "CTS: $reset_name reaches only [format %.1f [expr {$mean_ps - $arrival_ps}]] ps ahead of the mean"
+}
+
+# ----------------------------------------------------------------------------
 # Scan chains by clock leaf
 # ----------------------------------------------------------------------------
 
@@ -581,6 +630,7 @@ report_timing_summary 7_cts_before_repair
 repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $max_utilization
 unset_case_analysis $test_ports
 
+fence_east_ports
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -24,6 +24,7 @@ foreach {cell pin} [concat $synth_tie_low $synth_tie_high] {
 # Setup repair buffers the critical ones.
 repair_design -max_utilization $max_utilization
 
+fence_east_ports 1
 detailed_placement
 check_placement -verbose
 
@@ -36,6 +37,7 @@ report_timing_summary 6_place_before_repair
 
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_utilization $max_utilization
 
+fence_east_ports
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -175,6 +175,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+fence_east_ports
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -13,35 +13,79 @@ proc count_violations {drc_report} {
 }
 
 # The router first works on the touched nets among the old wires, unless the
-# caller asks for a full route. On the first 1.2 candidate that left 222
-# violations, most of them tree nets against the rails, for 64 iterations, or
-# stopped on a pin of an untouched net (DRT-1231), and ripping up the nets
-# named in the violations did not clear them. In that case every signal net
-# loses its wires, the global router gives new guides, and the whole block
-# is routed again.
+# caller asks for a full route. Among the old wires a pin of an untouched net
+# can lose its last access point (DRT-1231, a scan-enable pin on the release
+# 1.2 layout). That net is then routed again with the touched ones, up to
+# pin_reroutes times. On the first 1.2 candidate the touched-net route left
+# 222 violations, most of them tree nets against the rails, for 64
+# iterations, and ripping up the nets named in the violations did not clear
+# them. Where violations remain, every signal net loses its wires, the global
+# router gives new guides, and the whole block is routed again.
+set pin_reroutes 4
+
 proc eco_detailed_route {drc_report {touched_first 1}} {
+    global pin_reroutes
     set block [ord::get_db_block]
     if {!$touched_first} {
         eco_full_route $drc_report
         return
     }
 
-    file delete -force $drc_report
-    set result [with_output_to_variable log \
-        [list detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1]]
-    puts -nonewline $log
-    if {$result eq ""} {
-        set count [count_violations $drc_report]
-        puts "ECO: detailed routing of the touched nets left $count violations"
-        if {$count == 0} {
-            return
+    for {set attempt 0} {1} {incr attempt} {
+        file delete -force $drc_report
+        set result [with_output_to_variable log \
+            [list detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1]]
+        puts -nonewline $log
+        if {$result eq ""} {
+            set count [count_violations $drc_report]
+            puts "ECO: detailed routing of the touched nets left $count violations"
+            if {$count == 0} {
+                return
+            }
+            break
         }
-    } elseif {![string match *DRT-1231* $result]} {
-        error "detailed routing failed: $result"
-    } else {
+        if {![string match *DRT-1231* $result]} {
+            error "detailed routing failed: $result"
+        }
         puts "ECO: detailed routing of the touched nets stopped: $result"
+        if {$attempt >= $pin_reroutes} {
+            break
+        }
+        reroute_pin_net $log
     }
     eco_full_route $drc_report
+}
+
+# The net of the pin that DRT-1231 names loses its wires and gets a new guide,
+# as a touched net does. Its pin is taken off and put back, so that the
+# incremental global router sees the net as changed.
+proc reroute_pin_net {log} {
+    if {![regexp {\[ERROR DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $log -> inst_name pin_name]} {
+        error "DRT-1231 names no pin in the router's log"
+    }
+    set block [ord::get_db_block]
+    set inst  [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        error "DRT-1231 names $inst_name, which is no instance"
+    }
+    set term [$inst findITerm $pin_name]
+    set net  [$term getNet]
+    if {$term eq "NULL" || $net eq "NULL"} {
+        error "DRT-1231 names $inst_name/$pin_name, which is on no net"
+    }
+    global_route -start_incremental
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $term disconnect
+    $term connect $net
+    $net setDoNotTouch $held
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    global_route -end_incremental
+    puts "ECO: [$net getName] routed again for its pin $inst_name/$pin_name (DRT-1231)"
+    return [$net getName]
 }
 
 proc eco_full_route {drc_report} {

@@ -33,6 +33,7 @@ unset_case_analysis $test_ports
 repair_design -max_utilization $max_utilization
 
 global_route -start_incremental
+fence_east_ports
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/8_grt_congestion_design.rpt
 
@@ -43,9 +44,18 @@ estimate_parasitics -global_routing
 set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $max_utilization
 unset_case_analysis $test_ports
+
+# Hold on the east inputs is left to the ECO round, on routed parasitics. On
+# global-route estimates the release 1.2 layout took delay cells of 76 ps at
+# FF and 191 ps at SS on cor_data[125], whose routed hold slack at FF was
+# then 53 ps. At 909 ps that input has no setup slack for the excess.
+set east_inputs [east_input_nets]
+set_dont_touch $east_inputs
 repair_hold $hold_margin_ps
+unset_dont_touch $east_inputs
 
 global_route -start_incremental
+fence_east_ports
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/8_grt_congestion_timing.rpt
 check_placement -verbose

@@ -39,18 +39,21 @@ set lib_groups      {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
 set sdc_func        constraints/func.sdc
 set sdc_shift       constraints/shift.sdc
 
+# The layout is closed at the 1.1 GHz grade and also signed off at 1.0 GHz.
+set core_period_ps  909
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 
 # ABC's delay target for the branch-cost lookup is the logic's share of the
-# 1000 ps period at SS: less clock-to-output (65), setup (45), uncertainty
+# 909 ps period at SS: less clock-to-output (65), setup (45), uncertainty
 # (30), the derated clock tree (40) and the wires and buffers that placement
 # adds (about 120). The rest of the logic meets the period with the full
 # target, which maps it for area.
-set synth_fast_registers {*.u_bmu.branch_cost_q*}
-set synth_fast_delay_ps  700
-set synth_delay_ps       1000
+set synth_fast_registers {*.u_bmu.coded_cost_q*}
+set synth_fast_delay_ps  600
+set synth_delay_ps       $core_period_ps
 set synth_driver    BUFx2_ASAP7_75t_L
 set synth_load_ff   3.898
 set synth_tie_high  {TIEHIx1_ASAP7_75t_L H}
@@ -172,7 +175,13 @@ set routing_adjustment       0.25
 # ----------------------------------------------------------------------------
 
 set place_density    0.62
+
+# The east port registers, their port buffers and hold buffers sit in a fence
+# of this width along the east edge, each in the row of its pin.
+set east_port_patterns {cor_* shp_*}
+set east_port_strip  3.24
 set centred_registers {u_core_reset_sync.stage1_q* u_core_reset_sync.stage2_q*}
+set reset_launch_register u_core_reset_sync.stage2_q*
 
 set setup_margin_ps  20
 set max_utilization  80

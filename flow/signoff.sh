@@ -4,11 +4,11 @@
 # ----------------------------------------------------------------------------
 #
 # Usage: flow/signoff.sh BUILD_DIR STAGE [SIGNOFF FLAGS]
-# Runs every check of the sign-off command on BUILD_DIR/STAGE.odb and .gds,
-# then the project's scripts on the same database and the check of the views
-# in BUILD_DIR/views, which make builds from STAGE beforehand. Reports go to
-# build/signoff/shp and build/signoff/own, and the exit status is non-zero
-# when any of them misses.
+# Runs every check of the sign-off command on BUILD_DIR/STAGE.odb and .gds at
+# both speed grades, then the project's scripts on the same database and the
+# check of the views in BUILD_DIR/views, which make builds from STAGE
+# beforehand. Reports go to build/signoff/shp_1100, build/signoff/shp and
+# build/signoff/own, and the exit status is non-zero when any of them misses.
 set -uo pipefail
 
 build_dir=$1
@@ -37,7 +37,10 @@ run() {
 # ----------------------------------------------------------------------------
 # Sign-off command
 # ----------------------------------------------------------------------------
-signoff run signoff/shp.toml -D build="$build_dir" -D stage="$stage" --out build/signoff/shp -j "$cores" "${flags[@]}" || failed=$((failed + 1))
+for level in shp_1100 shp; do
+  signoff run signoff/$level.toml -D build="$build_dir" -D stage="$stage" --out build/signoff/$level -j "$cores" "${flags[@]}" \
+    || failed=$((failed + 1))
+done
 
 # ----------------------------------------------------------------------------
 # Own measurements
@@ -49,6 +52,7 @@ run slvt_share        env ODB="$odb" $or scripts/slvt_share.tcl
 run fanout            env ODB="$odb" $or scripts/fanout.tcl
 run clock_tree        env ODB="$odb" SPEF_SS="$spef" SPEF_FF="$spef" SPEF_TT="$spef" $or scripts/clock_tree.tcl
 run stage_table       env ODB="$odb" SPEF_SS="$spef" OUT="$own/stage_table.rst" $or scripts/stage_table.tcl
+run stage_table_1000  env CORE_PERIOD_PS=1000 ODB="$odb" SPEF_SS="$spef" OUT="$own/stage_table_1000.rst" $or scripts/stage_table.tcl
 run spares            env ODB="$odb" $or scripts/spare_report.tcl
 run scan_flush        scripts/scan_flush.sh "$odb" "$build_dir/scan_chains.txt"
 run reset_x           bash tests/reset/run.sh

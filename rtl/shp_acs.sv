@@ -6,12 +6,12 @@ module shp_acs (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        first,
-  input  logic [95:0] branch_cost,
+  input  logic [79:0] coded_cost,
   output logic [15:0] decision
 );
 
   localparam int STATES      = 16;
-  localparam int COST_WIDTH  = 6;
+  localparam int COST_WIDTH  = 5;
   localparam int METRIC_BITS = 10;
   localparam int CARRY_BITS  = METRIC_BITS - 1;
 
@@ -62,9 +62,9 @@ module shp_acs (
     logic [METRIC_BITS-1:0] option_low;
     logic [METRIC_BITS-1:0] option_high;
 
-    // branch costs of the two inputs
-    assign cost_low  = METRIC_BITS'(branch_cost[COPY_BASE + COST_WIDTH*INDEX_LOW +: COST_WIDTH]);
-    assign cost_high = METRIC_BITS'(branch_cost[COPY_BASE + COST_WIDTH*INDEX_HIGH +: COST_WIDTH]);
+    // coded costs of the two inputs
+    assign cost_low  = METRIC_BITS'(coded_cost[COPY_BASE + COST_WIDTH*INDEX_LOW +: COST_WIDTH]);
+    assign cost_high = METRIC_BITS'(coded_cost[COPY_BASE + COST_WIDTH*INDEX_HIGH +: COST_WIDTH]);
 
     // candidates
     assign candidate_low  = metric_q[LOW] + cost_low;
@@ -87,7 +87,7 @@ module shp_acs (
     assign select_high = difference[METRIC_BITS-1];
 
     // Step 255 starts from the start metrics. Seen from state 0 the other
-    // candidate carries 256 more, which a cost of at most 60 never makes up.
+    // candidate carries 256 more, which a cost of at most 30 never makes up.
     if (LOW == 0) begin : from_zero
       assign start_decision = 1'b0;
       assign start_metric   = cost_low;

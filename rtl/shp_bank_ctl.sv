@@ -53,7 +53,6 @@ module shp_bank_ctl #(
   output logic                     trace_out_clock_enable,
 
   // east output
-  input  logic                     output_valid,
   output logic                     shaped_valid,
   output logic                     group_emitted
 );
@@ -314,7 +313,7 @@ module shp_bank_ctl #(
   assign tbu_first  = tbu_first_q_copy;
 
   assign search_read_clock_enable = search_data_valid_q;
-  assign trace_out_clock_enable   = trace_data_valid_q | trace_word_valid_q | output_valid;
+  assign trace_out_clock_enable   = trace_data_valid_q;
 
   // --------------------------------------------------------------------------
   // Data bank ports

@@ -6,11 +6,9 @@ module shp_sh_out #(
   parameter int LANES = 8
 ) (
   input  logic                clk,
-  input  logic                trace_out_clk,
   input  logic                rst_n,
   input  logic                shaped_valid,
   input  logic [16*LANES-1:0] shaped_word,
-  output logic                output_valid,
   output logic                shp_valid,
   output logic [16*LANES-1:0] shp_data
 );
@@ -26,9 +24,10 @@ module shp_sh_out #(
     end
   end
 
-  // Data is zero whenever the beat is not valid. The gate stays open for the
-  // cycle after the last beat so that the zero is loaded.
-  always_ff @(posedge trace_out_clk) begin
+  // Data is zero whenever the beat is not valid. The port registers take the
+  // ungated clock, which the tree balances to the mean arrival for the east
+  // port budget.
+  always_ff @(posedge clk) begin
     if (!rst_n || !shaped_valid) begin
       shp_data_q <= '0;
     end else begin
@@ -36,7 +35,6 @@ module shp_sh_out #(
     end
   end
 
-  assign output_valid = shp_valid_q;
   assign shp_valid    = shp_valid_q;
   assign shp_data     = shp_data_q;
 

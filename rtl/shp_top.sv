@@ -253,7 +253,6 @@ module shp_top #(
   logic [LANES-1:0]     tbu_lane_enable;
   logic [LANES-1:0]     search_clock_enable;
   logic [LANES-1:0]     trace_clock_enable;
-  logic                 output_valid;
   logic                 shaped_valid;
 
   shp_clock_gate u_search_read_gate (
@@ -307,7 +306,6 @@ module shp_top #(
     .trace_clock_enable       (trace_clock_enable),
     .search_read_clock_enable (search_read_clock_enable),
     .trace_out_clock_enable   (trace_out_clock_enable),
-    .output_valid             (output_valid),
     .shaped_valid             (shaped_valid),
     .group_emitted            (group_emitted)
   );
@@ -387,7 +385,7 @@ module shp_top #(
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic        search_clk;
     logic        trace_clk;
-    logic [95:0] branch_cost;
+    logic [79:0] coded_cost;
 
     shp_clock_gate u_search_gate (
       .clk       (core_clk),
@@ -409,14 +407,14 @@ module shp_top #(
       .table_load  (table_load[l]),
       .table_in    (zone_table),
       .word_in     (search_word[16*l +: 16]),
-      .branch_cost (branch_cost)
+      .coded_cost  (coded_cost)
     );
 
     shp_acs u_acs (
       .clk         (search_clk),
       .rst_n       (core_rst_sync_n),
       .first       (acs_first[l]),
-      .branch_cost (branch_cost),
+      .coded_cost  (coded_cost),
       .decision    (decisions[16*l +: 16])
     );
 
@@ -439,11 +437,9 @@ module shp_top #(
     .LANES (LANES)
   ) u_sh_out (
     .clk           (core_clk),
-    .trace_out_clk (trace_out_clk),
     .rst_n         (core_rst_sync_n),
     .shaped_valid  (shaped_valid),
     .shaped_word   (shaped_word),
-    .output_valid  (output_valid),
     .shp_valid     (shp_valid),
     .shp_data      (shp_data)
   );

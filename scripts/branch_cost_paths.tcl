@@ -22,9 +22,9 @@ set_case_analysis 0 $test_ports
 # Worst paths
 # ----------------------------------------------------------------------------
 
-set endpoints [get_pins -hierarchical *u_bmu.branch_cost_q*/D]
-if {[llength $endpoints] != 768} {
-    error "expected 768 branch-cost register inputs, found [llength $endpoints]"
+set endpoints [get_pins -hierarchical *u_bmu.coded_cost_q*/D]
+if {[llength $endpoints] != 640} {
+    error "expected 640 coded-cost register inputs, found [llength $endpoints]"
 }
 set path_ends [find_timing_paths -to $endpoints -path_delay max -group_path_count 20 -endpoint_path_count 1]
 if {[llength $path_ends] != 20} {

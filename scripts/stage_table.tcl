@@ -149,7 +149,8 @@ set row_format "%-${width_stage}s  %10s  %10s  %s"
 
 set lines {}
 lappend lines "Worst register-to-register paths of the encode, search and read stages of"
-lappend lines "[[ord::get_db_block] getName], corner $corner, mode $mode, from ``[file tail $odb]``."
+lappend lines "[[ord::get_db_block] getName], corner $corner, mode $mode, ``core_clk`` at [format %.0f [get_property [get_clocks core_clk] period]] ps,"
+lappend lines "from ``[file tail $odb]``."
 lappend lines "Delay runs from the launching clock pin to the data pin; slack is the least"
 lappend lines "over the stage's $path_count worst endpoints."
 lappend lines ""

@@ -2,7 +2,7 @@
 # shp_eco.toml : sign-off of the trial metal-only ECO
 # ----------------------------------------------------------------------------
 
-include  = "signoff/shp.limits.toml"
+include  = "signoff/shp_1100.limits.toml"
 name     = "shp_eco"
 design   = "build/eco/design.json"
 patience = 4
@@ -38,6 +38,7 @@ model = ["tb/fakeram_256x128.sv"]
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "909" }
 
 [[mode]]
 name = "shift"

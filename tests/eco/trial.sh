@@ -20,7 +20,7 @@ bash tests/eco/run.sh "$eco/rtl_patched"
 python3 - "$eco" <<'PY'
 import json, sys
 eco = sys.argv[1]
-design = json.load(open("design.json"))
+design = json.load(open("design_1100.json"))
 design["files"] = [name.replace("rtl/", f"{eco}/rtl_patched/rtl/", 1) for name in design["files"]]
 json.dump(design, open(f"{eco}/design.json", "w"), indent=2)
 PY

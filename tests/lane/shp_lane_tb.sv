@@ -48,7 +48,7 @@ module shp_lane_tb;
   logic        table_load;
   logic [63:0] table_in;
   logic [15:0] search_word;
-  logic [95:0] branch_cost;
+  logic [79:0] coded_cost;
   logic        search_first;
   logic [15:0] decision;
   logic        trace_first;
@@ -63,14 +63,14 @@ module shp_lane_tb;
     .table_load  (table_load),
     .table_in    (table_in),
     .word_in     (search_word),
-    .branch_cost (branch_cost)
+    .coded_cost  (coded_cost)
   );
 
   shp_acs u_acs (
     .clk         (search_clk),
     .rst_n       (rst_n),
     .first       (search_first),
-    .branch_cost (branch_cost),
+    .coded_cost  (coded_cost),
     .decision    (decision)
   );
 
