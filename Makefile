@@ -120,7 +120,7 @@ include flow/backend.mk
 SIGNOFF       ?= signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: model-test lane-test reset-sim bench ci eco-trial
+.PHONY: model-test lane-test reset-sim grade-test bench ci eco-trial
 
 model-test:
 	python3 -m pytest -q model
@@ -131,7 +131,13 @@ lane-test:
 reset-sim:
 	bash tests/reset/run.sh
 
+# Resets and configuration at the grade's own clocks, 909 ps and 1,000 ps
+# against a 2.5 ns fabric clock
+grade-test:
+	bash tests/grade/run.sh
+
 bench:
+	$(SIGNOFF) run signoff/shp_1100.toml --only lock,design,bench --out build/signoff/bench_1100 -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/shp.toml --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_CORES)
 
 # The checks of every landing, with a closing count of passed and failed steps

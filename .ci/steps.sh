@@ -32,6 +32,7 @@ step() {
 step model      python3 -m pytest -q model
 step lane       bash tests/lane/run.sh
 step reset_x    bash tests/reset/run.sh
+step grade      bash tests/grade/run.sh
 step eco_test   bash tests/eco/run.sh build/ci/eco
 
 # ----------------------------------------------------------------------------

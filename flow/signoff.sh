@@ -56,6 +56,7 @@ run stage_table_1000  env CORE_PERIOD_PS=1000 ODB="$odb" SPEF_SS="$spef" OUT="$o
 run spares            env ODB="$odb" $or scripts/spare_report.tcl
 run scan_flush        scripts/scan_flush.sh "$odb" "$build_dir/scan_chains.txt"
 run reset_x           bash tests/reset/run.sh
+run grade             bash tests/grade/run.sh
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -32,7 +32,9 @@ module shp_cfg_cdc #(
   logic                   config_idle;
 
   // The holding register changes only while request and acknowledge are both
-  // low, so it is stable whenever the core can sample it.
+  // low, so it is stable whenever the core can sample it. A fabric reset
+  // drops the request while the core may still be about to capture, so the
+  // register holds during the reset.
   assign config_idle = ~config_request_q & ~config_ack_fab;
 
   always_ff @(posedge fab_clk) begin
@@ -46,7 +48,7 @@ module shp_cfg_cdc #(
   end
 
   always_ff @(posedge fab_clk) begin
-    if (config_idle) begin
+    if (fab_rst_n && config_idle) begin
       config_holding_q <= config_master;
     end
   end

@@ -178,3 +178,27 @@ which gave the failing lines above.
 - Each check holds for the stimulus of the twelve bench runs. No formal proof
   of either property was run.
 - The full sign-off run (``make signoff``) was not repeated for this change.
+
+7. Survivors of the 1.3 RTL
+===========================
+
+The mutation run of the 1.3 RTL (coded costs in ``shp_bmu`` and ``shp_acs``,
+``signoff run signoff/shp_1100.toml --only lock,design,bench,coverage,mutants
+-j 5`` at commit 0193a87) passed with three survivors. The edits to
+``shp_acs.sv`` and ``shp_bmu.sv`` moved the draw, which now holds a third
+mutant of the same kind as mutant 24.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 111 s
+           note: survivor 9 (all): rtl/shp_bmu.sv:31: bit 5 of a constant inverted in 'cost_table_q <= '0;', in the logic of g_lane[4].u_bmu.cost_table_q (Yosys's $mux, pin A, bit 5 of 64)
+           note: survivor 24 (all): rtl/shp_acs.sv:95: g_lane[2].u_acs.state_unit[4].start_decision stuck at 0
+           note: survivor 30 (all): rtl/shp_acs.sv:95: g_lane[4].u_acs.state_unit[3].start_decision stuck at 1
+
+Mutant 30 holds the start decision of state 3 at 1. State 3 takes its
+predecessors 6 and 7, so a traced path would pass state 3 at step 255 and go
+on to state 6 or 7, while check B holds every traced path in state 0 or 8 at
+step 255. The mutant also sets the start metric of state 3 to 256 plus the
+coded cost of its high branch, which only paths that carry the start penalty
+see. The argument of section 1 therefore covers it, and check B backs it in
+the same way. It stays a survivor for the reason given in section 6.
