@@ -17,8 +17,13 @@ if {[info exists ::env(CORE_PERIOD_PS)]} {
     error "func.sdc: no core period, set CORE_PERIOD_PS to 909 or 1000"
 }
 
+# The fabric clock is 2,500 ps at both grades. Level shp_1100 signs it off
+# at 2.5 core periods (FAB_PERIOD_PS), because its testbench and power
+# workload run it there.
+set fab_period_ps [expr {[info exists ::env(FAB_PERIOD_PS)] ? $::env(FAB_PERIOD_PS) : 2500}]
+
 create_clock -name core_clk -period $core_period_ps [get_ports core_clk]
-create_clock -name fab_clk  -period 2500 [get_ports fab_clk]
+create_clock -name fab_clk  -period $fab_period_ps  [get_ports fab_clk]
 
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -setup 75 [get_clocks fab_clk]

@@ -31,6 +31,7 @@ VIEW_MODELS := $(addprefix $(VIEW_DIR)/$(DESIGN_TOP), .lef _ss.lib _ff.lib _shif
 VIEWS := $(VIEW_MODELS) \
          $(addprefix $(VIEW_DIR)/$(DESIGN_TOP), .gds .v _ss.spef _ff.spef) \
          $(foreach mode,func shift,$(foreach corner,ss ff,$(VIEW_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).sdc)) \
+         $(foreach corner,ss ff,$(VIEW_DIR)/$(DESIGN_TOP)_func_1000_$(corner).sdc) \
          $(addprefix $(VIEW_DIR)/constraints/,$(notdir $(CONSTRAINTS))) \
          $(VIEW_DIR)/stage_table.rst $(VIEW_DIR)/fanout.txt $(VIEW_DIR)/$(DESIGN_TOP)_spares.txt
 
@@ -146,6 +147,13 @@ $$(VIEW_DIR)/$$(DESIGN_TOP)_$(word 1,$(subst :, ,$(1))).lib: $$(VIEW_DB).odb $$(
 	VIEW_CORNER=$(word 2,$(subst :, ,$(1))) VIEW_MODEL=$(word 3,$(subst :, ,$(1))) $$(VIEW_RUN) > $$(BUILD_DIR)/logs/views_$(word 1,$(subst :, ,$(1))).log 2>&1 || { tail -30 $$(BUILD_DIR)/logs/views_$(word 1,$(subst :, ,$(1))).log; rm -f $$@; exit 1; }
 endef
 $(foreach spec,$(MODEL_SPECS),$(eval $(call model_rule,$(spec))))
+
+# The 1.0 GHz grade's functional constraints, from the same layout
+$(VIEW_DIR)/$(DESIGN_TOP)_func_1000_ss.sdc: $(VIEW_DB).odb $(VIEW_DB).spef $(BUILD_DIR)/hash/views.md5 scripts/timing_session.tcl
+	CORE_PERIOD_PS=1000 VIEW_CORNER=slow VIEW_MODE=func $(VIEW_RUN) > $(BUILD_DIR)/logs/views_func_1000_ss.log 2>&1 || { tail -30 $(BUILD_DIR)/logs/views_func_1000_ss.log; rm -f $@; exit 1; }
+
+$(VIEW_DIR)/$(DESIGN_TOP)_func_1000_ff.sdc: $(VIEW_DB).odb $(VIEW_DB).spef $(BUILD_DIR)/hash/views.md5 scripts/timing_session.tcl
+	CORE_PERIOD_PS=1000 VIEW_CORNER=fast VIEW_MODE=func $(VIEW_RUN) > $(BUILD_DIR)/logs/views_func_1000_ff.log 2>&1 || { tail -30 $(BUILD_DIR)/logs/views_func_1000_ff.log; rm -f $@; exit 1; }
 
 $(VIEW_DIR)/$(DESIGN_TOP)_%_ss.sdc: $(VIEW_DB).odb $(VIEW_DB).spef $(BUILD_DIR)/hash/views.md5 scripts/timing_session.tcl
 	VIEW_CORNER=slow VIEW_MODE=$* $(VIEW_RUN) > $(BUILD_DIR)/logs/views_$*_ss.log 2>&1 || { tail -30 $(BUILD_DIR)/logs/views_$*_ss.log; rm -f $@; exit 1; }

@@ -405,6 +405,75 @@ estimate_parasitics -placement
 port_skew_report $report_dir/7_cts_port_skew.txt $port_list
 
 # ----------------------------------------------------------------------------
+# East port registers ahead of the mean
+# ----------------------------------------------------------------------------
+
+# The east inputs have 229 ps inside the block at 909 ps and a minimum input
+# delay of 0 from the mean clock. Each ps by which a port register lags the
+# mean at FF must be paid by hold delay, which costs two to three times as
+# much at SS. Each leaf of the east port registers therefore moves up the
+# tree, one buffer at a time, until its registers are east_lead_ps ahead of
+# the mean at FF, unless that puts one more than east_early_ps ahead of it at
+# SS, where setup pays for it.
+set east_lead_ps  15
+set east_early_ps 45
+
+proc east_leaf_arrivals {registers} {
+    set late_ff  -1e9
+    set early_ss 1e9
+    foreach name $registers {
+        set arrivals [pin_arrivals $name/CLK]
+        set late_ff  [expr {max($late_ff, [dict get $arrivals core_clk fast] * 1e12)}]
+        set early_ss [expr {min($early_ss, [dict get $arrivals core_clk slow] * 1e12)}]
+    }
+    return [list $late_ff $early_ss]
+}
+
+set east_leaves [dict create]
+foreach inst [[$block findGroup east_port_cells] getInsts] {
+    if {[[$inst getMaster] isSequential]} {
+        dict lappend east_leaves [[[$inst findITerm CLK] getNet] getName] [$inst getName]
+    }
+}
+set mean_ss [expr {[mean_register_arrival core_clk slow] * 1e12}]
+set mean_ff [expr {[mean_register_arrival core_clk fast] * 1e12}]
+set report [open $report_dir/7_cts_east_leaves.txt w]
+puts $report [format "mean %.1f ps at SS, %.1f ps at FF" $mean_ss $mean_ff]
+puts $report [format "%-36s %5s %12s %12s  %s" leaf registers "latest FF" "earliest SS" feed]
+dict for {leaf registers} $east_leaves {
+    set driver [[[$block findNet $leaf] getFirstOutput] getInst]
+    lassign [east_leaf_arrivals $registers] late_ff early_ss
+    puts $report [format "%-36s %5d %9.1f ps %9.1f ps  %s" $leaf [llength $registers] $late_ff $early_ss \
+        [[[$driver getFirstInput] getNet] getName]]
+    for {set level 0} {$level < 3 && $late_ff > $mean_ff - $east_lead_ps} {incr level} {
+        set input  [$driver getFirstInput]
+        set feed   [$input getNet]
+        set parent [$feed getFirstOutput]
+        if {$parent eq "NULL" || ![is_tree_buffer [$parent getInst]]} {
+            break
+        }
+        set higher [[[$parent getInst] getFirstInput] getNet]
+        $input disconnect
+        $input connect $higher
+        estimate_parasitics -placement
+        lassign [east_leaf_arrivals $registers] moved_ff moved_ss
+        if {$moved_ss < $mean_ss - $east_early_ps} {
+            $input disconnect
+            $input connect $feed
+            estimate_parasitics -placement
+            puts $report [format "%-36s %5s %9.1f ps %9.1f ps  %s, too early, kept on %s" "" "" $moved_ff $moved_ss \
+                [$higher getName] [$feed getName]]
+            break
+        }
+        set late_ff  $moved_ff
+        set early_ss $moved_ss
+        puts $report [format "%-36s %5s %9.1f ps %9.1f ps  %s" "" "" $late_ff $early_ss [$higher getName]]
+    }
+}
+close $report
+port_skew_report $report_dir/7_cts_port_skew_east.txt $port_list
+
+# ----------------------------------------------------------------------------
 # Early clock for the core reset
 # ----------------------------------------------------------------------------
 

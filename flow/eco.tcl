@@ -136,10 +136,14 @@ repair_hold $hold_margin_ps
 set hold_buffer  BUFx2_ASAP7_75t_R
 set setup_needed 100
 for {set round 0} {$round < 6} {incr round} {
-    set paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+    # Each insertion frees the paths that were found, so only their endpoint
+    # pins are kept.
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+        lappend endpoints [get_property $path endpoint]
+    }
     set mended 0
-    foreach path $paths {
-        set pin [get_property $path endpoint]
+    foreach pin $endpoints {
         if {[get_property $pin slack_max] < $setup_needed} {
             continue
         }

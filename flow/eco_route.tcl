@@ -22,6 +22,7 @@ proc count_violations {drc_report} {
 # them. Where violations remain, every signal net loses its wires, the global
 # router gives new guides, and the whole block is routed again.
 set pin_reroutes 4
+set pin_rerouted {}
 
 proc eco_detailed_route {drc_report {touched_first 1}} {
     global pin_reroutes
@@ -85,6 +86,7 @@ proc reroute_pin_net {log} {
     }
     global_route -end_incremental
     puts "ECO: [$net getName] routed again for its pin $inst_name/$pin_name (DRT-1231)"
+    lappend ::pin_rerouted "[$net getName] ($inst_name/$pin_name)"
     return [$net getName]
 }
 

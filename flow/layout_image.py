@@ -2,10 +2,11 @@
 # layout_image.py : small PNG picture of a placed or routed layout
 # ----------------------------------------------------------------------------
 #
-# Usage: $PYTHON_EXE flow/layout_image.py LAYOUT.gds OUT.png [WIDTH [SPARE_LIST]]
+# Usage: $PYTHON_EXE flow/layout_image.py LAYOUT.gds OUT.png [WIDTH [SPARE_LIST [LAYOUT.def]]]
 # Standard cells are drawn grey, macros dark blue, buffers and inverters of
-# the clock tree and of timing repair orange, M7 signal wires green, and the
-# spare clusters of the list as red frames.
+# the clock tree and of timing repair orange, M7 signal wires green, the
+# spare clusters of the list as red frames, and the cells of the DEF's
+# east_ports fence purple.
 
 import os
 import re
@@ -18,6 +19,7 @@ layout_file = sys.argv[1]
 image_file = sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 420
 spare_list = sys.argv[4] if len(sys.argv) > 4 else None
+def_file = sys.argv[5] if len(sys.argv) > 5 else None
 
 lef = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef", "fakeram_256x128.lef")
 with open(lef) as handle:
@@ -41,6 +43,7 @@ layers = {
     "wires":   picture.layer(4, 0),
     "outline": picture.layer(5, 0),
     "spares":  picture.layer(6, 0),
+    "fence":   picture.layer(7, 0),
 }
 
 for instance in top.each_inst():
@@ -80,6 +83,31 @@ if spare_list:
         frame = db.DBox(min(xs) - margin, min(ys) - margin, max(xs) + 1.4 + margin, max(ys) + 0.27 + margin)
         canvas.shapes(layers["spares"]).insert(frame.to_itype(source.dbu))
 
+# East port cells: the members of the fence's group, at their DEF places.
+# The DEF gives no cell sizes, so each is drawn as a register-sized box.
+if def_file:
+    with open(def_file) as handle:
+        text = handle.read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    groups = re.search(r"^GROUPS \d+ ;(.*?)^END GROUPS", text, re.S | re.M)
+    members = None
+    if groups:
+        for entry in groups.group(1).split(";"):
+            fields = entry.split()
+            if "east_ports" in fields and fields[:1] == ["-"]:
+                members = set(fields[2:fields.index("+")])
+    if not members:
+        sys.exit(f"{def_file} has no group in the region east_ports")
+    places = re.findall(r"^\s*-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
+    drawn = 0
+    for name, x, y in places:
+        if name in members:
+            origin = db.DPoint(int(x) / units, int(y) / units)
+            canvas.shapes(layers["fence"]).insert(db.DBox(origin.x, origin.y, origin.x + 1.1, origin.y + 0.27).to_itype(source.dbu))
+            drawn += 1
+    if drawn != len(members):
+        sys.exit(f"{def_file}: {drawn} of {len(members)} fence cells placed")
+
 # ----------------------------------------------------------------------------
 # Draw
 # ----------------------------------------------------------------------------
@@ -99,6 +127,7 @@ styles = {
     4: (0x27ae60, 1),
     5: (0x000000, 1),
     6: (0xd62728, 1),
+    7: (0x8e44ad, 0),
 }
 node = view.begin_layers()
 while not node.at_end():

@@ -202,10 +202,12 @@ puts $stream [format "%-24s %s" "change" $change]
 puts $stream [format "%-24s %d" "cells added" [expr {[llength [$block getInsts]] - $cells_before}]]
 puts $stream [format "%-24s %d" "spares used" [llength $used_spares]]
 puts $stream [format "%-24s %d" "nets routed again" [llength $rerouted]]
+puts $stream [format "%-24s %d" "nets for pin access" [llength $pin_rerouted]]
 puts $stream [format "%-24s %d s" "time" [expr {[clock seconds] - $started}]]
 puts $stream ""
 puts $stream "spares: [lsort $used_spares]"
 puts $stream "nets:   [lsort $rerouted]"
+puts $stream "access: [join $pin_rerouted {, }]"
 close $stream
 
 # Repair in a metal-only change is done with spares in the change script, so

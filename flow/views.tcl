@@ -46,7 +46,9 @@ if {$mode ne ""} {
     set corner [dict get $corners $corner]
     set ::env(SPEF_$corner) $build_dir/$stage.spef
     source scripts/timing_session.tcl
-    write_sdc -no_timestamp $view_dir/${design_top}_${mode}_$tag.sdc
+    # The 1.0 GHz grade's constraints carry its period in the name.
+    set grade [expr {[info exists ::env(CORE_PERIOD_PS)] && $::env(CORE_PERIOD_PS) != $core_period_ps ? "_$::env(CORE_PERIOD_PS)" : ""}]
+    write_sdc -no_timestamp $view_dir/${design_top}_${mode}${grade}_$tag.sdc
     exit
 }
 

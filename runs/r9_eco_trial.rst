@@ -241,14 +241,43 @@ commit (41fe1de for t3, 7161c83 for t4). So ``make eco-trial`` as committed
 repeats trial t3. The stage took 1,220 s here against 1,399 s in t3, which
 shared the machine with run r10 (``r10_release.rst``).
 
-6. Findings
+6. Trial t5: pin access rerouted by the stage
+==============================================
+
+For release 1.3 the metal-only stage was changed so that a DRT-1231 on a pin
+of an untouched net no longer falls back to a full route. The net of the pin
+named in the router's log loses its wires, its pin is taken off and put back
+inside an incremental global route, and the touched-net route runs again, up
+to four times (``reroute_pin_net`` in ``flow/eco_route.tcl``). Trial t5 ran
+``make build/t5/12_meco.odb`` on the release 1.2 database of run r9 with the
+change script of t2, which is that of t3 without its last two lines (the
+scan-enable net taken off and put back). The constraints were read at
+``CORE_PERIOD_PS=1000``, since the database is the 1.0 GHz layout. The log
+shows the stage find and clear the pin by itself:
+
+.. code-block:: text
+
+   ECO: 7 spares used, 14 nets to route again
+   ECO: detailed routing of the touched nets stopped: DRT-1231
+   ECO: net6023 routed again for its pin g_lane\[5\].u_acs.decision_q\[0\]$_SDFF_PP0_/SE (DRT-1231)
+   ECO: detailed routing of the touched nets left 0 violations
+
+The stage's own report gave 0 cells added, 7 spares used and 14 touched nets
+plus the one net for pin access, in 2,130 s (the touched-net route of t3 took
+1,399 s, and t5 routed twice). Its corner report at SS gave setup WNS
+18.7 ps before and 19.1 ps after, and hold WNS 21.1 ps and 21.3 ps, with
+the fast corner's hold at 10.5 ps and 10.4 ps. Trial t5 was not signed off,
+because its change script is the t2 one that the directed ECO test and the
+sign-off of t3 already cover, and the database is no longer the one being
+released. The change script of release 1.3 holds only the change.
+
+7. Findings
 ===========
 
 - A route of only the touched nets works on a released database. It can
-  stop on DRT-1231 at an untouched pin, and rerouting that pin's net with
-  the change, as t3 did, clears it. The stage does not do this by itself:
-  it falls back to a full route, which kept the base layers but moved a slew
-  over the limit in t2.
+  stop on DRT-1231 at an untouched pin. Since release 1.3 the stage reroutes
+  that pin's net itself (trial t5). Before, it fell back to a full route,
+  which kept the base layers but moved a slew over the limit in t2.
 - Slew and hold after a full route must be mended with spares, since a
   threshold swap changes the implant. No spare buffer was needed in t3.
 - The spare mix served the change from one cluster. No change of the mix

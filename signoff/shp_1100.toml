@@ -12,7 +12,7 @@ design  = "design_1100.json"
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
-vars = { CORE_PERIOD_PS = "909" }
+vars = { CORE_PERIOD_PS = "909", FAB_PERIOD_PS = "2272.5" }
 
 [[mode]]
 name = "shift"

@@ -38,7 +38,7 @@ model = ["tb/fakeram_256x128.sv"]
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
-vars = { CORE_PERIOD_PS = "909" }
+vars = { CORE_PERIOD_PS = "909", FAB_PERIOD_PS = "2272.5" }
 
 [[mode]]
 name = "shift"
