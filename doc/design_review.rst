@@ -10,8 +10,8 @@ and recomputing its budgets. Every case in the following table failed on the
 plan as it then stood, and the plan was corrected for each of them. The first
 nine rows come from the first review and the last four from a second review of
 the corrected plan, and the rows after them are faults found later. An entry
-marked passed ran in full at the commit that the README names; an entry marked
-planned has not run yet.
+marked passed ran in full at the commit that the README names, or at the
+commit given with it; an entry marked planned has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -176,6 +176,20 @@ planned has not run yet.
        every cycle without a valid beat (*shp_top Specification*,
        section 10).
      - ``+test=gaps`` with one idle cycle between groups (passed)
+   * - A fabric reset forces the configuration request low, so the handshake
+       looks idle and the fabric holding register
+       (``u_cfg_cdc.config_holding_q``) reloads during the reset. A core
+       leaving its own reset with its request synchronizer one edge late can
+       still capture the register while it changes and take a mixed copy. The
+       directed test at the grade's own clocks showed this in 5 of 24 seeds at
+       1,000 ps with late synchronizers.
+     - minor
+     - The holding register loads only while ``fab_rst_n`` is high and the
+       handshake is idle, as the status holding register loads only out of
+       core reset. The severity is minor because no group can use the mixed
+       copy.
+     - ``tests/grade`` with late synchronizers, seeds 1, 4, 5, 10, 13 and 21,
+       with the fix (passed at 4d00efa)
 
 2. Checks that needed no change
 ===============================
@@ -203,8 +217,9 @@ these reviews, which moved the latency from 519 to 520 cycles. The derivation
 is in *shp_top Specification*, section 5.3. The change was reviewed in the same
 way, by working bank occupancy, the survivor overlap, the traceback against the
 next fill, gaps, resets at a bank switch and the traceback clock gates through
-it cycle by cycle. It holds, and the last two rows of the table above are the
-faults that this review found in the documents.
+it cycle by cycle. It holds, and the rows on the traceback lane-enable mask and
+on beat 255 in the table above are the faults that this review found in the
+documents.
 
 4. Review of the 1.1 GHz speed grade
 ====================================

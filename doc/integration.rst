@@ -137,6 +137,29 @@ The changes that an integrator sees are the following.
 - Netlist. The RTL is that of 1.1 with a simulation-only assertion added, and
   the synthesized netlist is equal byte for byte.
 
+1.3 Speed grade at 1.1 GHz (in progress)
+----------------------------------------
+
+Release 1.3 adds a 1.1 GHz grade of the same part. It is not released, and
+the views under ``views/`` are still those of release 1.2. The grade runs
+``core_clk`` at 909 ps and keeps the function, the pins, the outline, the
+fabric clock of 400 MHz and every port budget in ns. The latency stays at
+exactly 520 core cycles, which is 473 ns at 909 ps and 520 ns at 1,000 ps.
+One layout will serve both grades, signed off at level ``shp_1100`` and at
+level ``shp``.
+
+The constraints of both grades are the same files. ``constraints/func.sdc``
+takes the core period from the environment variable ``CORE_PERIOD_PS`` (909
+or 1000) and the fabric period from ``FAB_PERIOD_PS`` (2,500 ps unless set).
+Level ``shp_1100`` signs the fabric off at 2,272.5 ps, 2.5 core periods,
+because its testbench and power workload run it there, so a chip that runs
+the fabric at 2.5 ns has margin on it. ``make views`` writes the functional
+constraints at 909 ps as ``shp_top_func_ss.sdc`` and ``_ff.sdc``, with the
+fabric at 2,500 ps, and those of the 1.0 GHz grade as
+``shp_top_func_1000_ss.sdc`` and ``_ff.sdc``. The timing models carry no
+period and serve both grades. The power figures of the grade will be given
+at release.
+
 2. Outline, pins and keep-out
 =============================
 

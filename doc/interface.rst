@@ -37,9 +37,15 @@ Port             Dir  Width  Clock       Budget           Meaning
 ===============  ===  =====  ==========  ===============  ==========================================
 ``core_clk``     in   1                                   core clock, 1.1 GHz or 1.0 GHz by grade
 ``core_rst_n``   in   1      async       500 ps           core reset, active low, timed on ``core_clk``
-``fab_clk``      in   1                                   fabric clock, 400 MHz, asynchronous to ``core_clk``
+``fab_clk``      in   1                                   fabric clock, 400 MHz at both grades, asynchronous to ``core_clk``
 ``fab_rst_n``    in   1      async       1,250 ps         fabric reset, active low, timed on ``fab_clk``
 ===============  ===  =====  ==========  ===============  ==========================================
+
+The fabric clock runs at 2.5 ns in the chip at both grades. The sign-off of
+the 1.1 GHz grade times ``fab_clk`` at 2,272.5 ps in ``func`` (2.5 core
+periods), which is tighter than 2.5 ns, so that grade is signed off for a
+400 MHz fabric with margin. The budgets of the fabric ports stay in ns,
+1,250 ps on the north edge.
 
 2.2 Write and user-data ports
 -----------------------------
@@ -313,7 +319,7 @@ fabric reset, AHB        the master keeps the bus idle while ``fab_rst_n`` is lo
 fabric reset, first AHB  a transfer whose address phase falls in the two ``fab_clk`` cycles before the register file leaves reset is captured. Its data phase has wait states until the register file has left reset, at most two, and then completes, so no write is lost. The exact number of wait states is free
 fabric reset, core       the core's shadow ``ENABLE`` clears, so the core accepts the rest of the group being filled and then holds ``wr_ready`` at 0. Groups in flight complete with the table and lane enables that they took. The counters are not cleared
 after a fabric reset     ``ENABLE`` is 0 until it is written again. A group that takes its configuration after the shadow has been reloaded uses the reset values (tables 0, every lane enabled)
-both resets together     every outcome above applies. After both, ``wr_ready`` stays 0 until ``ENABLE`` is written
+both resets together     every outcome above applies. Once the synchronized fabric reset has reached the core, a few ``core_clk`` cycles after ``fab_rst_n`` falls, no new group is accepted until ``ENABLE`` is written, whenever the core reset ends. A core reset that ends while the fabric reset is still on its way into the core can load the last configuration copy from before the fabric reset, with ``ENABLE`` at 1, and the core can then accept beat 0 of one group in the two or three cycles before the shadow enable clears. A group accepted in those cycles completes normally, and ``wr_ready`` is 0 after its beat 255 until ``ENABLE`` is written
 =======================  ========================================================================================================
 
 9. Requests that meet

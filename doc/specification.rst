@@ -25,19 +25,20 @@ it.
 2. Targets
 ==========
 
-One layout serves two speed grades, which differ only in the period of
+One layout serves two speed grades, which differ in the period of
 ``core_clk`` in ``func``. The layout is closed at 909 ps, and each grade is
 signed off as a level of its own, with its own locked limits and the same
 constraint files. The function, the latency in cycles, the die, the outline,
-every pin, the fabric clock, the shift mode, the uncertainties, the derates and
-every port budget in ns are the same at both grades. The grades differ as the
-following table shows.
+every pin, the fabric clock of the chip (400 MHz), the shift mode, the
+uncertainties, the derates and every port budget in ns are the same at both
+grades. The grades differ as the following table shows.
 
 ==========================  ===================================  ===================================
 Item                        1.0 GHz grade                        1.1 GHz grade
 ==========================  ===================================  ===================================
 Sign-off level              ``shp``                              ``shp_1100``
 ``core_clk`` in ``func``    1,000 ps                             909 ps
+``fab_clk`` at sign-off     2,500 ps                             2,272.5 ps (2.5 core periods)
 Latency limit               at most 528 cycles                   exactly 520 cycles
 Latency of the design       520 cycles, 520 ns                   520 cycles, 473 ns
 Power, bench workload, TT   at most 70 mW                        at most 77 mW
@@ -48,7 +49,9 @@ The 1.1 GHz grade replaces a 1.0 GHz part in place, so its port budgets stay in
 ns (the routes outside the block do not shorten with the clock) and its latency
 is held at the released 520 cycles, against which the channel sequencers are
 scheduled. Its power and SRAM figures are those of 1.0 GHz scaled with the
-clock.
+clock. Level ``shp_1100`` signs off ``fab_clk`` at 2.5 core periods to match
+its power workload (section 7), while the chip runs the fabric at 2.5 ns at
+both grades.
 
 The targets below are the specification's limits at both grades. The sign-off
 configuration holds them, and no target is relaxed.
@@ -368,11 +371,16 @@ The AHB-Lite slave on ``fab_clk`` holds the master copy of the configuration,
 which is the four cost tables, ``ENABLE`` and the lane-enable mask. A four-phase
 request and acknowledge handshake with two-stage ``shp_sync`` synchronizers
 copies the whole set into the core shadow, and the copy repeats continuously.
-The fabric holding register has no reset and is loaded from the master copy only
-while the request and the synchronized acknowledge are both 0. The data is
-therefore stable while the request is high. A configuration write is in the core
-shadow at most 16 ``fab_clk`` cycles plus 16 ``core_clk`` cycles after its data
-phase completes.
+The fabric holding register (``u_cfg_cdc.config_holding_q``) has no reset. It
+is loaded from the master copy only while ``fab_rst_n`` is high and the
+handshake is idle, with the request and the synchronized acknowledge both 0,
+in the same way as the status holding register below loads only out of core
+reset. The data is therefore stable while the request is high. The reset term
+is needed because a fabric reset forces the request low. Without it the
+register would reload during the fabric reset while a core leaving its own
+reset, with its request synchronizer one edge late, could still capture it. A
+configuration write is in the core shadow at most 16 ``fab_clk`` cycles plus
+16 ``core_clk`` cycles after its data phase completes.
 
 A search takes the cost table of its group's zone and the lane enables from the
 shadow in cycle T + 258 and keeps them for the group and its traceback. The
@@ -399,7 +407,7 @@ names.
 Clock          ``func``                  ``shift``       Notes
 =============  ========================  ==============  ====================================================
 ``core_clk``   909 ps or 1,000 ps        10 ns           setup uncertainty 30 ps, hold 8 ps
-``fab_clk``    2,500 ps                  10 ns           setup uncertainty 75 ps, hold 8 ps, asynchronous
+``fab_clk``    2,272.5 ps or 2,500 ps    10 ns           setup uncertainty 75 ps, hold 8 ps, asynchronous
 =============  ========================  ==============  ====================================================
 
 ``constraints/func.sdc`` takes the core period in ps from the environment
@@ -407,6 +415,17 @@ variable ``CORE_PERIOD_PS``, which each sign-off level sets in its ``func``
 mode (909 for ``shp_1100``, 1000 for ``shp``). Where the variable is not set,
 as in the flow, it takes ``core_period_ps`` from the flow's settings, which is
 909, so the layout is closed at the faster grade.
+
+The same file reads the fabric period from the variable ``FAB_PERIOD_PS``,
+which defaults to 2,500 ps. Level ``shp`` and the flow use the default, and level
+``shp_1100`` sets 2,272.5 ps, which is 2.5 core periods. The sign-off power
+check requires the workload to run each clock at the period that the mode
+signs off, and the testbench ties the fabric clock to 2.5 core periods
+(section 14). Because 2,272.5 ps is tighter than the specification's
+2,500 ps, the 1.1 GHz grade is signed off for a 400 MHz fabric with margin. A
+chip at 1.1 GHz runs the fabric at 2.5 ns, and the directed test of section 14
+covers the resets and the configuration at those clocks. Every port budget
+stays in ns, the 1,250 ps of the north edge included.
 
 Timing uses 5 % OCV on cells and nets, and 10 % on the SRAMs, which have a
 typical view only. Setup is judged at SS, and hold at SS and FF. Every signal
@@ -679,11 +698,34 @@ driven straight from a flop, and every other input goes straight into one.
 
 ``core_clk`` enters on the south edge in the ACS band, which holds the largest
 group of flops, and the tree is built from there to the bands on both sides.
-The port budgets count from the mean clock arrival at the registers, so the
-port registers at the west and east edges are kept near the mean insertion
-delay. The east port registers take the ungated ``core_clk`` (section 10).
-``fab_clk`` enters on the north edge beside the AHB slave, and its tree serves
-the north end of the west band only.
+The port budgets count from the mean clock arrival at the registers, and the
+west port registers are kept near the mean insertion delay. ``fab_clk`` enters
+on the north edge beside the AHB slave, and its tree serves the north end of
+the west band only.
+
+The east port registers take the ungated ``core_clk`` (section 10) from the
+leaves that the tree stage gives them. An east input has a minimum input delay
+of 0 from the mean clock, so the hold check at FF needs delay equal to the
+register's lag behind the mean at FF plus about 22 ps (the derate of the
+capture clock, the hold time and the uncertainty, less the port buffer), and
+that delay costs about 2.4 times as much at SS, out of the 229 ps inside the
+block (section 13). A register ahead of the mean at SS costs setup one for
+one. The east clock paths carry more wire than the mean register's, so they
+trail the mean by more at FF than at SS (about 15 ps at SS and 20 ps at FF).
+Moving their leaves up the tree was tried and moved them at SS but hardly at
+FF, which cost more setup than it saved. Hold on the east inputs is repaired
+only in the ECO round, on routed parasitics, with small buffers put in front
+of each register one at a time until its hold slack reaches 8 ps. The
+global-route stage leaves them alone, because delay sized on its estimates
+proved far larger than the inputs need.
+
+The second stage of the core reset synchronizer
+(``u_core_reset_sync.stage2_q``) is clocked from higher up the tree, at least
+80 ps ahead of the mean register arrival. At 909 ps the synchronized reset
+reaches about 4,000 synchronous resets through a buffer tree of a dozen
+levels, and at placement that distribution was up to 116 ps short. The input
+of the second stage comes straight from the first stage, and the early capture
+only eases that path for hold.
 
 12. Power grid, layers and cells
 ================================
@@ -801,11 +843,14 @@ Ports                                                              Clock       O
 east (``shp_*``, ``cor_*``)                                        core_clk    650 ps     320 ps      229 ps
 west (``wr_*``, ``usr_*``)                                         core_clk    400 ps     570 ps      479 ps
 ``core_rst_n``, ``scan_en``, ``scan_mode``, scan chains 0 to 6     core_clk    500 ps     470 ps      379 ps
-north (``h*``), ``fab_rst_n``, scan chain 7                        fab_clk     1,250 ps   1,175 ps    1,175 ps
+north (``h*``), ``fab_rst_n``, scan chain 7                        fab_clk     1,250 ps   1,175 ps    947.5 ps
 =================================================================  ==========  =========  ==========  ==========
 
 The core reset and scan ports keep 500 ps at 909 ps rather than half the
-period, because a chip that integrated the 1.0 GHz part routes them alike.
+period, because a chip that integrated the 1.0 GHz part routes them alike. The
+fabric ports are counted at the sign-off period of ``fab_clk`` (section 7),
+which is 2,272.5 ps at level ``shp_1100``. In the chip, with the fabric at
+2.5 ns, they keep 1,175 ps at both grades.
 
 The east edge is the tight case. At 909 ps its 229 ps must hold the port
 register's setup time, its clock offset from the mean arrival and, on an
@@ -815,7 +860,9 @@ time plus the 8 ps hold uncertainty, and that delay costs two to three times as
 much at SS. Every east input and output therefore goes straight between its
 pin and a register beside it (11.3) on the ungated clock (section 10). An east
 input closes when the hold delay that it needs at FF, scaled to SS, plus the
-register's setup time and clock offset at SS fits in 229 ps.
+register's setup time and clock offset at SS fits in 229 ps. The clock tree
+trades the hold delay against that offset by placing the east registers ahead
+of the mean at FF (11.4).
 
 **SRAM read stage.** The macro's read data is valid 218 ps after the clock,
 which is 240 ps with the 10 % derate. The search read stage holds only this
@@ -827,8 +874,8 @@ The lookups of cells 1 and 3 and the coded-cost sums take the next cycle.
 supply is 0.7 V, where 2 % is 14 mV. The design holds to 12.6 mV on each of
 ``VDD`` and ``VSS``, so it also meets the limit at the slow corner's supply.
 
-**Crossing bounds.** Each step of a four-phase handshake takes at most three
-edges of the receiving clock, two for the synchronizer and one to respond. A
+**Crossing bounds.** Each step of a four-phase handshake takes three edges of
+the receiving clock, two for the synchronizer and one to respond. A
 round of the configuration handshake is therefore 6 ``fab_clk`` and 6
 ``core_clk`` edges. A write that just misses a load waits at most one round for
 the next, and the shadow takes the data three ``core_clk`` edges after that
@@ -848,6 +895,12 @@ configuration bound, 16 fab + 16 core       40 + 16 = 56 ns         40 + 14.5 = 
 status round, 6 fab + 6 core                15 + 6 = 21 ns          15 + 5.5 = 20.5 ns
 status copy age, round + 3 fab + 1 core     29.5 ns (11.8 fab)      28.9 ns (11.5 fab)
 ==========================================  ======================  ======================
+
+A metastable first flop can make a synchronizer one edge late. With one late
+edge at every step, the configuration copy takes about 8 ``fab_clk`` plus 11
+``core_clk`` cycles, about 30 ns, and the worst status copy age measured with
+late synchronizers is 34 ns. Both stay well inside the bounds of 16 plus 16
+cycles (54.5 ns at 909 ps) and 32 ``fab_clk`` cycles (80 ns).
 
 The reset bounds that mix the two clocks are derived in 8.2.
 
@@ -869,8 +922,9 @@ Line                              Meaning
 The testbench takes the core period in ns as the plusarg ``+period_ns`` and runs
 ``fab_clk`` at 2.5 core periods. The runs of level ``shp_1100``, its power
 workload among them, therefore run the core at 909 ps and the fabric at
-2.27 ns, and the runs of level ``shp`` run 1,000 ps and 2.5 ns. At 2.27 ns the
-fabric is faster than in the chip, so the fabric's share of the power at
+2.2725 ns, the period at which that level signs off ``fab_clk`` (section 7),
+and the runs of level ``shp`` run 1,000 ps and 2.5 ns. At 2.2725 ns the fabric
+is faster than in the chip, so the fabric's share of the power at
 1.1 GHz is taken slightly high, and the reset and crossing cases of that level
 take fewer core cycles than at the grade's own clocks. The directed test in
 ``tests/grade`` runs the reset and configuration cases at those clocks, the

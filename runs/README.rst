@@ -44,6 +44,10 @@ r9b    11_eco      +26.2         0           +8.8       0         0          6,8
 r10    10_final    not run       not run     not run    0         0          not run     ``r10_release.rst``
 r10b   11_eco      not run       not run     not run    0         0          not run     ``r10_release.rst``
 r11    11_eco      +26.2         0           +8.8       0         0          6,896 um2   ``r11_release.rst``
+t5     12_meco     +19.1 [2]     0           +10.4 [2]  0         0          6,896 um2   ``r9_eco_trial.rst``
+r12    11_eco      -15.2         -154.9      -4.9       0         0          6,180 um2   ``r12_speed_grade.rst``
+r13    11_eco      -33.1 [2]     -1,024.3    -8.8 [2]   0         0          not run     ``r12_speed_grade.rst``
+r13b   11_eco      see record    see record  see record 0         see record not run     ``r12_speed_grade.rst``
 =====  ==========  ============  ==========  =========  ========  =========  ==========  ==========================
 
 [1] With ideal clocks, before the clock tree.
@@ -95,6 +99,13 @@ every project script (``r11_release.rst``). Trial t4 then ran
 ``make eco-trial`` as committed on the database of r11 and repeated t3 byte
 for byte (``r9_eco_trial.rst``).
 Cell area of 1.2 includes 109.9 um2 of spares.
+
+Runs r12 to r13b are the first candidates of the 1.1 GHz grade, timed at
+909 ps (``r12_speed_grade.rst``). r12 was signed off at level ``shp_1100``
+without the function, lock, record and view checks, and its figures above
+are the sign-off command's. r13 and r13b are the flow's reports. None meets
+the window of the east inputs. Trial t5 ran the metal-only stage on the
+database of r9 at 1,000 ps and showed it clearing DRT-1231 by itself.
 
 The timing models of release 1.0.1 were derived on the r4 database in the
 working build, which no flow stage rebuilt, and checked against it at every

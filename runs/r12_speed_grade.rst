@@ -97,9 +97,121 @@ on each input, about 130 ps at SS, and setup fell to -21.5 ps on
 4. Run r13
 ==========
 
-The tree stage now moves each leaf of the east port registers up the tree
-one buffer at a time until its registers are 15 ps ahead of the mean at FF,
-unless one would then be more than 45 ps ahead at SS (``flow/cts.tcl``,
-report ``7_cts_east_leaves.txt``). One buffer moves a leaf about 40 ps at
-SS and 30 ps at FF. Run r13 repeated r12 from the tree stage with this
-change in ``build/r13``.
+For run r13 the tree stage moved each leaf of the east port registers up the
+tree one buffer at a time until its registers were 15 ps ahead of the mean
+at FF, unless one would then be more than 45 ps ahead at SS (``flow/cts.tcl``
+at b5ced06, report ``7_cts_east_leaves.txt``). Run r13 repeated r12 from the
+tree stage with this change in ``build/r13``. At the tree stage's estimate one buffer
+moved a leaf about 50 ps at SS and 35 ps at FF, and 23 of the 27 east leaves
+moved, to between 34 and 40 ps ahead at SS and 11 to 16 ps ahead at FF. The
+port-register skew of the tree stage rose to 41.6 ps against the bound of
+45.5 ps. The reset launch took the same feed as in r12, 117.5 ps ahead.
+
+The routed layout did not keep the lead at FF. The tree stage estimates
+clock wires with the resistance of M5, and the east leaves hang on long
+wires from the upper tree, whose delay does not shrink at FF as the cells'
+does. At the final stage the registers were 4 to 15 ps ahead of the mean at
+SS but still 6 to 17 ps behind it at FF:
+
+.. code-block:: text
+
+   port              setup SS   hold FF   hold SS  delay FF  delay SS   offs SS   offs FF
+   cor_data[127]        126.3     -45.6     -27.3       0.0       0.0      -3.7      17.4
+   cor_data[70]         126.5     -41.4     -24.6       0.0       0.0      -9.5      11.9
+   cor_valid             99.7     -25.5       0.7      10.0      21.2     -15.1       6.3
+
+The ECO round's general hold repair again put two ``HB2xp67`` cells on most
+east inputs and ended at -33.1 ps of setup on ``cor_data[112]`` and -8.8 ps
+of hold at FF (flow report). The lead at SS cost setup one for one and the
+lag at FF was barely smaller, so r13 came out worse than r12.
+
+5. Run r13b
+===========
+
+Run r13b repeated only the ECO round of r13 with a hold repair of its own
+for the east inputs (``flow/eco.tcl``). Each east input takes ``BUFx2`` cells
+of the R flavour in front of its register, one at a time, until its hold
+slack reaches 8 ps, and none goes in below a floor of setup slack. The
+general repair then leaves these nets alone. With the leaves of r13 the
+window does not close. The first try, with a floor of 20 ps, and the second,
+with 25 ps, logged:
+
+.. code-block:: text
+
+   ECO: 643 buffers for hold on 130 east inputs, 60 left short for setup
+   ECO: 538 buffers for hold on 130 east inputs, 128 left short for setup
+
+About 50 ps of hold delay is needed at FF on the worst inputs, which is
+about 120 ps at SS against the 100 to 126 ps of setup that they have before
+any. Both tries were stopped before the end of the round, since the log showed
+that r13's clock was the cause.
+
+The window of section 6 explains why. With exact hold delay at a ratio of
+about 2.3 between SS and FF, the setup left on an input is about
+61 + o\ :sub:`SS` - 2.3 o\ :sub:`FF` ps, with o the register's offset from
+the mean. That gives about +31 ps for the offsets of r12 (+14.7 ps,
++19.5 ps) but only +17 ps for those of r13 (-3.7 ps, +17.4 ps). The move up
+the tree was therefore taken out again.
+
+6. Window of the east inputs
+============================
+
+The following table gives the window of the worst east input in each run,
+from ``scripts/east_window.tcl`` on the routed parasitics of the final stage
+(before the ECO round) and from the flow's report after it.
+
+==============================  ===============  ===============  ===============
+Figure                          r9 at 909 ps     r12              r13
+==============================  ===============  ===============  ===============
+register offset, SS             -3.5 ps          +14.7 ps         -3.7 ps
+register offset, FF             +4.3 ps          +19.5 ps         +17.4 ps
+hold slack at FF, no delay      -23.2 ps [3]     -44.7 ps         -45.6 ps
+setup slack at SS, no delay     +119.1 ps [3]    +143.9 ps        +126.3 ps
+hold delay put in, SS           191.4 ps         two HB2, 130 ps  two HB2, 130 ps
+setup after the ECO round       -72.3 ps         -15.2 ps [1]     -33.1 ps [2]
+hold after the ECO round, FF    +53.2 ps         -4.9 ps [1]      -8.8 ps [2]
+==============================  ===============  ===============  ===============
+
+[1] Sign-off ``slack`` check at level ``shp_1100``.
+[2] The flow's report of the ECO round.
+[3] The slack with the delay of the global-route stage taken out.
+
+The window needs the register at or ahead of the mean at FF. Each ps of lag
+at FF costs about 2.4 ps of setup at SS through the delay cells, and the
+hold check at FF takes about 22 ps more than the lag (5 % derate on the
+capture clock, 6 ps hold time, 8 ps uncertainty) against a port buffer of
+about 10 ps. With the register at the mean at FF, about 36 ps of delay at
+FF (86 ps at SS) leaves about +40 ps of setup. Attempts r12 and r13 moved the
+register at SS but not at FF, because the east clock paths are longer in
+wire than the mean register's. The next attempt is a clock branch for the
+east fence whose delay is mostly in cells, near the fence, so that it
+scales between corners as the mean does.
+
+7. Directed test at the grade's clocks
+======================================
+
+``tests/grade`` ran the reset and configuration cases at 909 ps and
+1,000 ps against a 2.5 ns fabric, with ideal and with late synchronizers,
+against the reference model. On the RTL of 0193a87 it failed 5 of 24
+seeds at 1,000 ps with late synchronizers (seed 4: ``the configuration
+holding register changed at 81032.871 ns, after the request of
+81027.871 ns that the capture at 81033.000 ns answers``). The fabric
+holding register reloaded during a fabric reset. With its load gated by
+``fab_rst_n`` (4d00efa) seeds 1, 4, 5, 10, 13 and 21 passed all four runs.
+A core reset of 15 cycles at 909 ps fails with late synchronizers (``the
+status handshake was still busy one cycle before the core logic left a
+reset of 14 cycles``), 16 passes with no cycle to spare and 17, the minimum
+of the specification, keeps one.
+
+8. Not run or not met
+=====================
+
+- No layout of 1.3 meets the east input window, so none was signed off in
+  full. The partial sign-off of r12 at ``shp_1100`` (every check but lock,
+  bench, coverage, mutants, frozen, rebuilt, levels, faults and record)
+  failed ``slack`` on the east inputs, and ``power``, ``ir`` and ``sdc`` on the
+  fabric period, which ``FAB_PERIOD_PS`` settled at b5ced06 for later runs.
+  The other checks passed, DRC and LVS among them.
+- The views were not rebuilt, and ``runs/signoff.csv`` holds no figure of
+  level ``shp_1100``.
+- The trial metal-only ECO was not repeated on a 1.3 database.

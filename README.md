@@ -8,6 +8,9 @@ shaped beats leave exactly 520 core cycles after they were written. The read
 inverse returns the user data from the decoders' corrected beats. The block is
 hardened flat on ASAP7 at 1.0 GHz as sign-off level `shp`, with six
 256x128 SRAMs, and is configured over AHB-Lite on a 400 MHz fabric clock.
+Release 1.3, a 1.1 GHz grade of the same part signed off at level
+`shp_1100` and at level `shp` from one layout, is in progress on main and
+not released (section "Release 1.3 in progress").
 
 <img src="runs/shp_layout.png" width="300" alt="shp_top layout, run r9">
 
@@ -80,6 +83,63 @@ and spare list with the ones that each sign-off run builds. *shp_top Integration
 (`doc/integration.rst`) is the integrator's datasheet for these views, and
 section 8 of it says which model the chip uses in which mode.
 
+## Release 1.3 in progress
+
+Main holds the work of release 1.3 from commit 0193a87 on: `core_clk` at
+909 ps in `func` (1.1 GHz) at level `shp_1100`, with the function, the
+latency of exactly 520 cycles (473 ns), the die, the outline, every pin and
+every port budget in ns of release 1.0.1. Both levels read the same SDC
+files, which take the core period from `CORE_PERIOD_PS` (909 or 1000) and,
+at level `shp_1100`, the fabric period from `FAB_PERIOD_PS` (2,272.5 ps,
+2.5 core periods, the clock that the locked testbench and its power workload
+run). Landed so far:
+
+- Branch cost in coded form: `shp_bmu` registers the costs of cells 1 and 3
+  only, since those of cells 0 and 2 are common to every branch of a step.
+  Synthesized cells fell from 49,400 to 43,282, and the lookup stage has
+  +145.1 ps at placement at 909 ps (run r12), against -46.9 ps for the
+  routed 1.2 layout timed at 909 ps.
+- East port registers, with their port and hold buffers, in a 3.24 um fence
+  along the east edge, all on the ungated clock (`shp_data_q` moved off the
+  trace-out gate). Hold on the east inputs is repaired in the ECO round only.
+- The core reset synchronizer's second stage is clocked 118 ps ahead of the
+  mean, since its distribution was up to 116 ps short at 909 ps.
+- `tests/grade` runs resets and configuration at the grade's own clocks
+  (909 ps and 1,000 ps against a 2.5 ns fabric). It found the fabric holding
+  register reloading during a fabric reset, now fixed (4d00efa).
+- The metal-only stage reroutes by itself the net of a pin that loses its
+  access point (DRT-1231), shown on the 1.2 database by trial t5.
+- The locked testbench, coverage and mutants pass on the new RTL at both
+  levels, with three survivors, all argued equivalent
+  (`runs/mutant_assertions.rst`, section 7).
+
+Open: no layout of 1.3 closes the east inputs. The following table gives
+the main figures of the candidates against the targets of 1.3
+(`runs/r12_speed_grade.rst`).
+
+| Figure | Release 1.2 (run r9, 1,000 ps) | Target of 1.3 | Best of 1.3 so far | Met |
+|---|---|---|---|---|
+| Setup, SS, `func`, 909 ps | -72.3 ps timed at 909 ps (`cor_data[125]`) | at least +20 ps | -15.2 ps (r12, sign-off), all on east inputs; +69.7 ps elsewhere before the ECO round (r12) | no |
+| Hold, FF and SS | +8.8 ps (FF) | at least +6 ps | -4.9 ps at FF on east inputs (r12, sign-off) | no |
+| Latency | 520 cycles | 520 for every beat | 520 (locked bench, both levels) | yes |
+| Synthesized cells | 49,400 | at most 50,000 | 43,129 (r12, sign-off `size`) | yes |
+| Cell area, spares included | 6,895.8 um² | at most 7,500 um² | 6,180.4 um² (r12) | yes |
+| East register offset from the mean, FF | +4.3 ps | at or ahead of the mean | +17.4 ps (r13), +19.5 ps (r12) | no |
+| Port-register skew, SS, tree stage | 17.8 ps | within 45.5 ps | 27.8 ps (r12, ECO round), 41.6 ps (r13, tree stage) | yes |
+
+The east inputs need their port registers at or ahead of the mean clock at
+FF. Attempts r12 and r13 (and r13b, a hold repair of the ECO round sized to
+the need) moved the registers at SS but left them 12 to 20 ps behind the
+mean at FF, because their clock paths carry more wire than the mean
+register's, and the hold delay that the lag needs costs more setup at SS
+than the 120 to 145 ps that the inputs have. The third attempt, a clock
+branch for the east fence whose delay is mostly in cells, is not yet made.
+No full sign-off of a 1.3 layout, views of 1.3, trial ECO on a 1.3 database
+or release run exists. The committed views are still those of release 1.2,
+so the `rebuilt` check fails on main until they are built from a 1.3
+layout, and `runs/signoff.csv` has no figures of level `shp_1100`.
+`tb/pending`, the project's narrowing of the locked pending list, lists these items.
+
 ## Targets and results
 
 The targets of release 1.2 are given in the following table with the figures
@@ -133,8 +193,8 @@ the following table with the figures of run r9.
 Level `shp` is released as 1.2 (commit 21e3625, release run r11), with
 SIGNOFF PASS under the release bars and the lock check, and every project
 script passing, the view check at every port, the spare report and the
-comparison of the abstract with 1.0.1 among them. `signoff/pending` holds no
-row.
+comparison of the abstract with 1.0.1 among them. Its pending list held no
+row. The rows of `tb/pending` on main are those of the 1.3 work.
 
 Closed: specification and interface documents, reference model, RTL,
 self-checking bench, constraints by mode, the flow to GDS with a scripted ECO
@@ -152,6 +212,12 @@ run, and a planted fault shows the assertion failing
 
 Open and known weaknesses:
 
+- Release 1.3 is not closed (section "Release 1.3 in progress"). Main's RTL
+  and flow are those of the 1.3 work, so `make signoff` on main builds a 1.3
+  layout that fails `slack` on the east inputs, and `rebuilt` and `record`
+  until the views and figures of 1.3 are committed. Release 1.2 is rebuilt
+  from its own commit, 21e3625.
+
 - The ECO round routes the whole block again. A route of only the touched
   nets among the old wires did not converge on the first 1.2 candidate
   after 127 hold buffers, with 222 violations that ripping up their nets did
@@ -163,13 +229,13 @@ Open and known weaknesses:
 - A release run needs about 22 GB in the ECO round's full route and 20 GB
   in the detailed route. Run r10 was killed for memory with two trials on
   the same 47 GB machine, so a release run must have the machine to itself.
-- The metal-only stage routes the touched nets among the old wires, but on
-  the release database that route stopped on DRT-1231 at a pin the change
-  does not touch (trial t2), and the stage's fallback, a full route, moved
-  one slew over the limit. Trial t3 passed by rerouting that pin's net in the
-  change script. The stage does not yet reroute such a net by itself.
-  `make eco-trial` as committed (trial t4, after the release run) repeated
-  trial t3 byte for byte on the release database.
+- The metal-only stage routes the touched nets among the old wires. On the
+  release 1.2 database that route stopped on DRT-1231 at a pin the change
+  does not touch (trial t2). Trial t3 passed by rerouting that pin's net in
+  the change script, and `make eco-trial` repeated it byte for byte (t4).
+  Since 1.3 the stage reroutes such a net itself (trial t5, 2,130 s), and
+  `tests/eco/change.tcl` is written for the 1.3 netlist, but it has not yet
+  run on a 1.3 database.
 - Every path through an SRAM is an estimate: the macro has a typical-only
   Liberty view, timed with a 10 % derate, and its power is the 4 mW of the
   specification plus the Liberty view's clock-pin energy. The SRAM clock gate
@@ -184,10 +250,10 @@ Open and known weaknesses:
   another timer may treat otherwise. The timing of `scan_en` in `shift` comes
   from the project's sessions with its case value taken off, since sign-off
   holds it. No chip floorplan or router has read the LEF.
-- Two mutants survive, both argued equivalent. RTL assertions check their
-  premises in every bench run (`runs/mutant_assertions.rst`), but the mutation
-  runs simulate without assertions, so the mutants stay survivors. The
-  mutation run of release 1.2 left the same two survivors as that of 1.0.1.
+- Two mutants survive on the 1.2 RTL and three on the 1.3 RTL, all argued
+  equivalent. RTL assertions check their premises in every bench run
+  (`runs/mutant_assertions.rst`), but the mutation runs simulate without
+  assertions, so the mutants stay survivors.
 - The SRAM clock gate rests on the assertion and the bench, not on a formal
   proof, because the gated and ungated macro clocks are not equivalent cycle
   by cycle. The assertion runs in RTL simulation only.
@@ -196,8 +262,8 @@ Open and known weaknesses:
   centre, and the worst, 18.82 um, leaves 1.2 um to the 20 um of the target.
 - The clock tree's free subtree and its gated subtrees scale differently
   between corners, so a register on one can lead the mean at SS and trail
-  it at FF. Port skew is met at every corner with room (sign-off `clocks`),
-  but the tree stage balances at SS only.
+  it at FF. The tree stage estimates clock wires on M5 and misjudged the FF
+  arrival of the east leaves by about 25 ps in run r13.
 - Not tried: power recovery by downsizing, smaller clock tree buffers (the
   tree draws 5.9 mW), and gating the 716 fabric-domain registers that run on
   `fab_clk` unconditionally.
@@ -214,6 +280,7 @@ with a checkpoint database each, driven by `make` at a pinned 8 threads:
     make view-check                      # LEF and every timing model against flat timing, every port
     make lef-compare                     # outline and pins of the LEF against release 1.0.1
     make signoff                         # all of the above, the sign-off command, own scripts, view check
+    make grade-test                      # resets and configuration at 909 ps and 1,000 ps against a 2.5 ns fabric
     make ci                              # the test command: every landing's checks
     make eco-trial                       # trial metal-only ECO on build/shp/11_eco, in build/eco
 
@@ -236,10 +303,13 @@ since the sign-off command will not record in a release run.
 `build/` is a work folder, and every result is rebuilt from committed files.
 Each stage depends on a hash of its scripts, settings and sources, so a stage
 is made again only when the content of its inputs changes. `make ci` runs the
-model tests, the lane unit test, the four-state reset simulation,
-`signoff run --only lock,design,bench,coverage,mutants`, the flow through
-global placement, the floorplan check and `signoff run --early`, and ends with
-a count of passed and failed steps.
+model tests, the lane unit test, the four-state reset simulation, the
+directed test at the grade's clocks (`make grade-test`),
+`signoff run --only lock,design,bench,coverage,mutants` at level `shp_1100`
+and `--only lock,design,bench` at level `shp`, the flow through global
+placement, the floorplan check and `signoff run --early` at level
+`shp_1100`, and ends with a count of passed and failed steps. `make signoff`
+signs off the same database at both levels, `shp_1100` first.
 
 ## Required tools
 
@@ -256,13 +326,13 @@ a count of passed and failed steps.
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level bench, its reference model and AHB master, the SRAM model |
+| `tb/` | top-level bench, its reference model and AHB master, the SRAM model (locked), pending list |
 | `model/` | Python reference model and its tests |
 | `tests/` | vector file and generator, lane unit test, reset and scan simulations, planted faults, trial ECO (`tests/eco/`) |
 | `constraints/` | `func.sdc`, `shift.sdc` |
 | `flow/` | one script per stage, `settings.tcl` by stage |
 | `scripts/` | the project's own measurements |
-| `signoff/` | sign-off configuration, locked limits, pending list |
+| `signoff/` | sign-off configurations of levels `shp_1100` and `shp`, their shared part, locked limits |
 | `views/` | committed LEF, Liberty views and spare list of the release |
 | `runs/` | run table, run records, report excerpts, layout picture |
 
