@@ -326,8 +326,9 @@ proc macro_columns {core_width macro_width} {
 # ----------------------------------------------------------------------------
 
 # Cells between each east pin and its port register, the register included:
-# port buffers, hold buffers and the reset gate of a valid bit. Returns a dict
-# of pin name to instances, nearest the pin first.
+# port buffers, hold buffers (up to eight from the ECO round) and the reset
+# gate of a valid bit. Returns a dict of pin name to instances, nearest the
+# pin first.
 proc east_port_cells {} {
     global east_port_patterns
     set block [ord::get_db_block]
@@ -346,7 +347,7 @@ proc east_port_cells {} {
         set found {}
         set nets [list [$bterm getNet]]
         set register ""
-        for {set depth 0} {$depth < 6 && $register eq "" && [llength $nets]} {incr depth} {
+        for {set depth 0} {$depth < 16 && $register eq "" && [llength $nets]} {incr depth} {
             set next {}
             foreach net $nets {
                 foreach iterm [$net getITerms] {
@@ -379,7 +380,7 @@ proc east_port_cells {} {
             set nets $next
         }
         if {$register eq ""} {
-            error "east port $name reaches no register within six cells"
+            error "east port $name reaches no register within 16 cells"
         }
         dict set cells $name $found
     }
