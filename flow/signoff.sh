@@ -54,6 +54,7 @@ run clock_tree        env ODB="$odb" SPEF_SS="$spef" SPEF_FF="$spef" SPEF_TT="$s
 run stage_table       env ODB="$odb" SPEF_SS="$spef" OUT="$own/stage_table.rst" $or scripts/stage_table.tcl
 run stage_table_1000  env CORE_PERIOD_PS=1000 ODB="$odb" SPEF_SS="$spef" OUT="$own/stage_table_1000.rst" $or scripts/stage_table.tcl
 run spares            env ODB="$odb" $or scripts/spare_report.tcl
+run east_window       env ODB="$odb" SPEF="$spef" OUT="$own/east_window.txt" COUNT=10 $or scripts/east_window.tcl
 run scan_flush        scripts/scan_flush.sh "$odb" "$build_dir/scan_chains.txt"
 run reset_x           bash tests/reset/run.sh
 run grade             bash tests/grade/run.sh
