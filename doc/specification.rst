@@ -714,10 +714,9 @@ one. The east clock paths carry more wire than the mean register's, so they
 trail the mean by more at FF than at SS (about 15 ps at SS and 20 ps at FF).
 Moving their leaves up the tree was tried and moved them at SS but hardly at
 FF, which cost more setup than it saved. Hold on the east inputs is repaired
-only in the ECO round, on routed parasitics, with small buffers put in front
-of each register one at a time until its hold slack reaches 8 ps. The
-global-route stage leaves them alone, because delay sized on its estimates
-proved far larger than the inputs need.
+only in the ECO round, on routed parasitics. The global-route stage leaves
+them alone, because delay sized on its estimates proved far larger than the
+inputs need. The window does not yet close at 909 ps.
 
 The second stage of the core reset synchronizer
 (``u_core_reset_sync.stage2_q``) is clocked from higher up the tree, at least

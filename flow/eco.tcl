@@ -128,61 +128,7 @@ puts "ECO: [llength $slow_nets] nets buffered for slew"
 set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $max_utilization
 unset_case_analysis $test_ports
-
-# ----------------------------------------------------------------------------
-# Hold on the east inputs
-# ----------------------------------------------------------------------------
-
-# Delay on an east input costs two to three times as much setup at SS as it
-# gives hold at FF, and the general repair put two HB2 cells on most of them
-# in runs r12 and r13, about 130 ps at SS. Each east input instead takes
-# small buffers in front of its register one at a time, only until its hold
-# slack reaches east_hold_margin_ps, and the general repair leaves it alone.
-# A buffer costs 20 to 25 ps at SS, so none goes in below 20 ps of setup.
-set east_hold_margin_ps 8
-set east_hold_cell      BUFx2_ASAP7_75t_R
-set east_hold_limit     8
-set east_setup_floor_ps 20
-
-set east_registers {}
-dict for {name insts} [east_port_cells] {
-    if {[[$block findBTerm $name] getIoType] ne "INPUT"} {
-        continue
-    }
-    foreach inst $insts {
-        if {[[$inst getMaster] isSequential]} {
-            lappend east_registers [$inst getName]
-        }
-    }
-}
-set east_added 0
-set east_short {}
-foreach name $east_registers {
-    for {set count 0} {$count < $east_hold_limit} {incr count} {
-        set pin [sta::find_pin $name/D]
-        if {[get_property $pin slack_min] >= $east_hold_margin_ps} {
-            break
-        }
-        if {[get_property $pin slack_max] < $east_setup_floor_ps} {
-            lappend east_short $name
-            break
-        }
-        lassign [[[$block findInst $name] findITerm D] getAvgXY] found x y
-        insert_buffer \
-            -buffer_cell $east_hold_cell \
-            -load_pins   [list [get_full_name $pin]] \
-            -location    [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name eco_east_hold \
-            -net_name    eco_east_hold_net
-        incr east_added
-    }
-}
-puts "ECO: $east_added buffers for hold on [llength $east_registers] east inputs, [llength $east_short] left short for setup"
-
-set east_inputs [east_input_nets]
-set_dont_touch $east_inputs
 repair_hold $hold_margin_ps
-unset_dont_touch $east_inputs
 
 # repair_timing leaves some hold endpoints in every round (RSZ-0064), such as
 # a register fed straight from a port whose net is setup-critical elsewhere.

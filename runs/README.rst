@@ -47,7 +47,8 @@ r11    11_eco      +26.2         0           +8.8       0         0          6,8
 t5     12_meco     +19.1 [2]     0           +10.4 [2]  0         0          6,896 um2   ``r9_eco_trial.rst``
 r12    11_eco      -15.2         -154.9      -4.9       0         0          6,180 um2   ``r12_speed_grade.rst``
 r13    11_eco      -33.1 [2]     -1,024.3    -8.8 [2]   0         0          not run     ``r12_speed_grade.rst``
-r13b   11_eco      see record    see record  see record 0         see record not run     ``r12_speed_grade.rst``
+r13b   11_eco      not run       not run     not run    not run   not run    not run     ``r12_speed_grade.rst``
+r12b   11_eco      -67.2 [2]     -2,352.2    -27.4 [2]  0         0 [3]      not run     ``r12_speed_grade.rst``
 =====  ==========  ============  ==========  =========  ========  =========  ==========  ==========================
 
 [1] With ideal clocks, before the clock tree.
@@ -100,10 +101,11 @@ every project script (``r11_release.rst``). Trial t4 then ran
 for byte (``r9_eco_trial.rst``).
 Cell area of 1.2 includes 109.9 um2 of spares.
 
-Runs r12 to r13b are the first candidates of the 1.1 GHz grade, timed at
+Runs r12 to r12b are the first candidates of the 1.1 GHz grade, timed at
 909 ps (``r12_speed_grade.rst``). r12 was signed off at level ``shp_1100``
 without the function, lock, record and view checks, and its figures above
-are the sign-off command's. r13 and r13b are the flow's reports. None meets
+are the sign-off command's. r13 and r12b are the flow's reports, and r13b
+was stopped in its ECO round. None meets
 the window of the east inputs. Trial t5 ran the metal-only stage on the
 database of r9 at 1,000 ps and showed it clearing DRT-1231 by itself.
 

@@ -63,9 +63,13 @@ clocks, estimated wires) shows the branch-cost stage closed with margin:
 
 .. code-block:: text
 
-   search read register to branch cost       682.1       145.1
-   branch cost to ACS                        727.3       128.5
-   ACS metric recursion                      722.7       133.2
+   search read register to branch cost       676.9       141.1
+   branch cost to ACS                        681.8       160.1
+   ACS metric recursion                      752.7        98.4
+
+(``runs/r12/stage_table_r12_placement.rst``; a placement of the RTL of
+0193a87, before the fix of the configuration holding register, gave 682.1 ps
+and +145.1 ps for the lookup stage.)
 
 Global route ended with no overflow, setup +33.8 ps, and hold short only on
 the east inputs, which were left for the ECO round. The route converged to
@@ -146,14 +150,38 @@ about 120 ps at SS against the 100 to 126 ps of setup that they have before
 any. Both tries were stopped before the end of the round, since the log showed
 that r13's clock was the cause.
 
-The window of section 6 explains why. With exact hold delay at a ratio of
+The window of section 7 explains why. With exact hold delay at a ratio of
 about 2.3 between SS and FF, the setup left on an input is about
 61 + o\ :sub:`SS` - 2.3 o\ :sub:`FF` ps, with o the register's offset from
 the mean. That gives about +31 ps for the offsets of r12 (+14.7 ps,
 +19.5 ps) but only +17 ps for those of r13 (-3.7 ps, +17.4 ps). The move up
 the tree was therefore taken out again.
 
-6. Window of the east inputs
+6. Run r12b
+===========
+
+Run r12b repeated only the ECO round of r12, whose clocks section 5 favours,
+with the sized hold repair of r13b and a setup floor of 20 ps. It logged
+645 buffers on the 130 east inputs, one left short, but after the round's
+full route setup fell to -67.2 ps and hold to -27.4 ps at FF (flow report):
+
+.. code-block:: text
+
+   input4772/Y (BUFx2_ASAP7_75t_L)             23.8    998.3
+   eco_east_hold7897/Y (BUFx2_ASAP7_75t_R)     36.4   1034.8
+   eco_east_hold7898/Y (BUFx2_ASAP7_75t_R)     38.2   1072.9
+   eco_east_hold7899/Y (BUFx2_ASAP7_75t_R)     42.7   1115.6
+   eco_east_hold7900/Y (BUFx2_ASAP7_75t_R)     48.2   1163.8
+   eco_east_hold7901/Y (BUFx2_ASAP7_75t_R)     40.8   1204.6
+                                                      -67.2   slack (VIOLATED)
+
+The repair sized the chain with no parasitics on the new nets, and each R
+buffer then cost 36 to 48 ps at SS once routed, nearly twice what was
+assumed, against about 12 ps of hold at FF. Its SS-to-FF ratio is worse
+than that of the HB2 cells. The sized repair was taken out of the flow
+again, which is that of r12 with the fix of its hold loop.
+
+7. Window of the east inputs
 ============================
 
 The following table gives the window of the worst east input in each run,
@@ -185,9 +213,11 @@ FF (86 ps at SS) leaves about +40 ps of setup. Attempts r12 and r13 moved the
 register at SS but not at FF, because the east clock paths are longer in
 wire than the mean register's. The next attempt is a clock branch for the
 east fence whose delay is mostly in cells, near the fence, so that it
-scales between corners as the mean does.
+scales between corners as the mean does, together with a hold repair of the
+east inputs that sizes LVT delay on estimated wires and keeps no more margin
+than the target of +6 ps needs.
 
-7. Directed test at the grade's clocks
+8. Directed test at the grade's clocks
 ======================================
 
 ``tests/grade`` ran the reset and configuration cases at 909 ps and
@@ -203,7 +233,7 @@ status handshake was still busy one cycle before the core logic left a
 reset of 14 cycles``), 16 passes with no cycle to spare and 17, the minimum
 of the specification, keeps one.
 
-8. Not run or not met
+9. Not run or not met
 =====================
 
 - No layout of 1.3 meets the east input window, so none was signed off in

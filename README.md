@@ -97,7 +97,7 @@ run). Landed so far:
 - Branch cost in coded form: `shp_bmu` registers the costs of cells 1 and 3
   only, since those of cells 0 and 2 are common to every branch of a step.
   Synthesized cells fell from 49,400 to 43,282, and the lookup stage has
-  +145.1 ps at placement at 909 ps (run r12), against -46.9 ps for the
+  +141.1 ps at placement at 909 ps (run r12), against -46.9 ps for the
   routed 1.2 layout timed at 909 ps.
 - East port registers, with their port and hold buffers, in a 3.24 um fence
   along the east edge, all on the ungated clock (`shp_data_q` moved off the
@@ -125,15 +125,21 @@ the main figures of the candidates against the targets of 1.3
 | Synthesized cells | 49,400 | at most 50,000 | 43,129 (r12, sign-off `size`) | yes |
 | Cell area, spares included | 6,895.8 um² | at most 7,500 um² | 6,180.4 um² (r12) | yes |
 | East register offset from the mean, FF | +4.3 ps | at or ahead of the mean | +17.4 ps (r13), +19.5 ps (r12) | no |
+| Power, bench workload, TT | 63.54 mW at 1,000 ps | at most 77.0 mW at 909 ps | 66.33 mW at 909 ps, fabric at 2.2725 ns (r12) | yes |
 | Port-register skew, SS, tree stage | 17.8 ps | within 45.5 ps | 27.8 ps (r12, ECO round), 41.6 ps (r13, tree stage) | yes |
 
 The east inputs need their port registers at or ahead of the mean clock at
-FF. Attempts r12 and r13 (and r13b, a hold repair of the ECO round sized to
-the need) moved the registers at SS but left them 12 to 20 ps behind the
-mean at FF, because their clock paths carry more wire than the mean
-register's, and the hold delay that the lag needs costs more setup at SS
-than the 120 to 145 ps that the inputs have. The third attempt, a clock
-branch for the east fence whose delay is mostly in cells, is not yet made.
+FF. Three attempts did not get there. In r12 the tree left the east
+registers 15 ps behind the mean at SS and 20 ps at FF. In r13 their leaves
+moved up the tree, which put them ahead at SS but still 17 ps behind at FF,
+because their clock paths carry more wire than the mean register's, and
+setup fell further. In r12b the ECO round sized the hold delay of each east
+input itself, but its R-flavour buffers cost nearly twice the assumed delay
+at SS once routed (-67.2 ps). The hold delay that the lag at FF needs costs
+about 2.4 times as much setup at SS, more than the 120 to 145 ps that the
+inputs have. The best figure is r12's, whose flow main holds. Next come a
+clock branch for the east fence whose delay is mostly in cells, and a hold
+repair of the east inputs sized on estimated wires with LVT delay.
 No full sign-off of a 1.3 layout, views of 1.3, trial ECO on a 1.3 database
 or release run exists. The committed views are still those of release 1.2,
 so the `rebuilt` check fails on main until they are built from a 1.3
