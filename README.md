@@ -96,7 +96,7 @@ run). Landed so far:
 
 - Branch cost in coded form: `shp_bmu` registers the costs of cells 1 and 3
   only, since those of cells 0 and 2 are common to every branch of a step.
-  Synthesized cells fell from 49,400 to 43,282, and the lookup stage has
+  Synthesized cells fell from 49,400 to 43,129 (run r12), and the lookup stage has
   +141.1 ps at placement at 909 ps (run r12), against -46.9 ps for the
   routed 1.2 layout timed at 909 ps.
 - East port registers, with their port and hold buffers, in a 3.24 um fence
@@ -115,7 +115,9 @@ run). Landed so far:
 
 Open: no layout of 1.3 closes the east inputs. The following table gives
 the main figures of the candidates against the targets of 1.3
-(`runs/r12_speed_grade.rst`).
+(`runs/r12_speed_grade.rst`). Run r12 was built at commit 4d00efa with the
+fix of the ECO round's hold loop of b5ced06, which is the flow that main
+holds, and r13 at b5ced06.
 
 | Figure | Release 1.2 (run r9, 1,000 ps) | Target of 1.3 | Best of 1.3 so far | Met |
 |---|---|---|---|---|
