@@ -212,10 +212,26 @@ about 10 ps. With the register at the mean at FF, about 36 ps of delay at
 FF (86 ps at SS) leaves about +40 ps of setup. Attempts r12 and r13 moved the
 register at SS but not at FF, because the east clock paths are longer in
 wire than the mean register's. The next attempt is a clock branch for the
-east fence whose delay is mostly in cells, near the fence, so that it
-scales between corners as the mean does, together with a hold repair of the
+east fence whose delay is mostly in cells, with short leaves near the
+registers, so that it scales between corners as the mean does, together with a hold repair of the
 east inputs that sizes LVT delay on estimated wires and keeps no more margin
 than the target of +6 ps needs.
+
+The clock path of ``cor_data_q[11]`` on the final database of r12 shows
+where the lag at FF comes from. Its upper levels scale with the corner as
+the mean does, and its last two stages, a level-3 buffer driving the east
+leaves along the fence and a leaf spread over its registers, are mostly wire
+(OpenSTA, ``report_checks -format full_clock_expanded``).
+
+==============================  ========  ========  =========
+Stage                           SS (ps)   FF (ps)   FF / SS
+==============================  ========  ========  =========
+port to ``clkbuf_1_1_0``        167.6     93.2      0.56
+``clkbuf_3_7_0_core_clk_regs``  68.6      48.4      0.71
+``clkbuf_leaf_47``              49.1      36.4      0.74
+register clock pin, total       286.2     179.2     0.63
+mean register                   295.3     175.4     0.59
+==============================  ========  ========  =========
 
 8. Directed test at the grade's clocks
 ======================================
