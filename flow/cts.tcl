@@ -402,6 +402,186 @@ dict for {clock_name registers} $arrivals {
 }
 close $moves
 estimate_parasitics -placement
+port_skew_report $report_dir/7_cts_port_skew_moved.txt $port_list
+
+# ----------------------------------------------------------------------------
+# East port registers on a branch of their own
+# ----------------------------------------------------------------------------
+
+# The east inputs have 229 ps inside the block at 909 ps and a minimum input
+# delay of 0 from the mean clock, so each ps by which a port register lags the
+# mean at FF must be paid by hold delay, which costs two to three times as
+# much setup at SS. Wire delay hardly shrinks from SS to FF while cell delay
+# falls to about 0.56 of it, so a register whose clock path carries more wire
+# than the mean register's lags the mean at FF however it is balanced at SS.
+# On the first 1.3 layout the east leaves of the north half hung on a level-3
+# net that ran 40 um to the edge and on a level-1 net loaded with the SRAM
+# clock gates: 41 ps of their path was wire at both corners, against 17 ps on
+# the south half, and they lagged the mean by 19.5 ps at FF once routed.
+#
+# Each group of east leaves that share a driver, hold mostly east port
+# registers and lead the mean at FF by less than east_lead_fast_ps therefore
+# gets a branch of two clock buffers of its own: one beside the leaves, one
+# half-way to the driver of the feed net, with the leaves' inputs on the
+# first. The feed is the tree net east_feed_levels buffers above the leaves'
+# own, which keeps the depth of the tree, or the net above or below it,
+# whichever gives an estimated arrival nearest east_lead_ps ahead of the mean
+# at SS. On the first 1.3 layout the placement estimate put the short-wired
+# south leaves about 6 ps earlier at SS and 4 ps at FF than the routed layout
+# did, relative to the mean; the leads allow for that.
+set east_lead_ps       16.0
+set east_lead_fast_ps  10.0
+set east_feed_levels   2
+set east_branch_gap_um 8.0
+
+proc east_leaf_offsets {registers mean_ss mean_ff} {
+    set ss 0.0
+    set ff 0.0
+    foreach name $registers {
+        set arrivals [pin_arrivals $name/CLK]
+        set ss [expr {$ss + [dict get $arrivals core_clk slow] * 1e12}]
+        set ff [expr {$ff + [dict get $arrivals core_clk fast] * 1e12}]
+    }
+    set count [llength $registers]
+    return [list [expr {$ss / $count - $mean_ss}] [expr {$ff / $count - $mean_ff}]]
+}
+
+proc tree_feeds {net} {
+    set feeds {}
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+            return $feeds
+        }
+        set net [[[$driver getInst] getFirstInput] getNet]
+        lappend feeds $net
+    }
+}
+
+set east_leaves [dict create]
+foreach inst [[$block findGroup east_port_cells] getInsts] {
+    if {[[$inst getMaster] isSequential]} {
+        dict lappend east_leaves [[[$inst findITerm CLK] getNet] getName] [$inst getName]
+    }
+}
+estimate_parasitics -placement
+set mean_ss [expr {[mean_register_arrival core_clk slow] * 1e12}]
+set mean_ff [expr {[mean_register_arrival core_clk fast] * 1e12}]
+set report [open $report_dir/7_cts_east_branch.txt w]
+puts $report [format "mean register %.1f ps at SS, %.1f ps at FF (placement estimate)" $mean_ss $mean_ff]
+puts $report ""
+puts $report [format "%-32s %9s %10s %10s  %s" leaf registers "offs SS" "offs FF" "driver"]
+
+# Late leaves by the net that feeds them
+set groups [dict create]
+dict for {leaf registers} $east_leaves {
+    set net [$block findNet $leaf]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+        continue
+    }
+    lassign [east_leaf_offsets $registers $mean_ss $mean_ff] offs_ss offs_ff
+    set parent_net [[[$driver getInst] getFirstInput] getNet]
+    puts $report [format "%-32s %9d %7.1f ps %7.1f ps  %s on %s" $leaf [llength $registers] $offs_ss $offs_ff \
+        [[$driver getInst] getName] [$parent_net getName]]
+    set sinks 0
+    foreach term [$net getITerms] {
+        if {[$term getIoType] eq "INPUT" && [$term isClocked]} {
+            incr sinks
+        }
+    }
+    if {$offs_ff > -$east_lead_fast_ps && 2 * [llength $registers] >= $sinks} {
+        dict lappend groups [$parent_net getName] $leaf
+    }
+}
+
+set branches 0
+dict for {parent_name leaves} $groups {
+    set parent_net [$block findNet $parent_name]
+    set registers {}
+    set load_pins {}
+    set sum_y 0.0
+    set min_x 1e30
+    foreach leaf $leaves {
+        set registers [concat $registers [dict get $east_leaves $leaf]]
+        set leaf_inst [[[$block findNet $leaf] getFirstOutput] getInst]
+        lappend load_pins [$leaf_inst getName]/[[[$leaf_inst getFirstInput] getMTerm] getName]
+        lassign [$leaf_inst getLocation] x y
+        set sum_y [expr {$sum_y + $y}]
+        set min_x [expr {min($min_x, $x)}]
+    }
+    lassign [east_leaf_offsets $registers $mean_ss $mean_ff] before_ss before_ff
+    set near_x [expr {$min_x / double($dbu) - $east_branch_gap_um}]
+    set near_y [expr {$sum_y / [llength $leaves] / double($dbu)}]
+    set tag    [regsub -all {\W+} [regsub {^clknet_} $parent_name ""] _]
+    insert_buffer \
+        -buffer_cell $clock_buffer \
+        -load_pins   $load_pins \
+        -location    [list $near_x $near_y] \
+        -buffer_name clkbuf_east_near_$tag \
+        -net_name    clknet_east_near_$tag
+    # insert_buffer numbers the names that it is given
+    set first_leaf [[[$block findNet [lindex $leaves 0]] getFirstOutput] getInst]
+    set near [[[[$first_leaf getFirstInput] getNet] getFirstOutput] getInst]
+    insert_buffer \
+        -buffer_cell $clock_buffer \
+        -load_pins   [list [$near getName]/[[[$near getFirstInput] getMTerm] getName]] \
+        -location    [list $near_x $near_y] \
+        -buffer_name clkbuf_east_far_$tag \
+        -net_name    clknet_east_far_$tag
+    set far [[[[$near getFirstInput] getNet] getFirstOutput] getInst]
+    foreach inst [list $near $far] {
+        [[$inst getFirstOutput] getNet] setSigType CLOCK
+    }
+
+    # Candidate feeds: the net east_feed_levels above the leaves' own and its
+    # neighbours on the way to the root.
+    set feeds [tree_feeds $parent_net]
+    set first [expr {max(0, $east_feed_levels - 2)}]
+    set candidates {}
+    foreach feed [lrange $feeds $first $east_feed_levels] {
+        set feed_driver [$feed getFirstOutput]
+        if {$feed_driver ne "NULL" && [is_tree_buffer [$feed_driver getInst]]} {
+            lappend candidates $feed
+        }
+    }
+    if {![llength $candidates]} {
+        error "east leaves on $parent_name: no tree net above them"
+    }
+    set input [$far getFirstInput]
+    set best  ""
+    foreach feed $candidates {
+        set feed_driver [$feed getFirstOutput]
+        lassign [[$feed_driver getInst] getLocation] feed_x feed_y
+        $far setLocation [expr {round(($feed_x + $near_x * $dbu) / 2)}] [expr {round(($feed_y + $near_y * $dbu) / 2)}]
+        $input disconnect
+        $input connect $feed
+        estimate_parasitics -placement
+        lassign [east_leaf_offsets $registers $mean_ss $mean_ff] offs_ss offs_ff
+        puts $report [format "  try %-30s %7.1f ps %7.1f ps" [$feed getName] $offs_ss $offs_ff]
+        set error [expr {abs($offs_ss + $east_lead_ps)}]
+        if {$best eq "" || $error < [lindex $best 0]} {
+            set best [list $error $feed [$far getLocation]]
+        }
+    }
+    lassign $best error feed location
+    $input disconnect
+    $input connect $feed
+    $far setLocation {*}$location
+    estimate_parasitics -placement
+    lassign [east_leaf_offsets $registers $mean_ss $mean_ff] offs_ss offs_ff
+    puts $report ""
+    puts $report [format "branch %s: %d leaves, %d registers from %s" $tag [llength $leaves] [llength $registers] \
+        [$feed getName]]
+    puts $report [format "  before %7.1f ps SS %7.1f ps FF, after %7.1f ps SS %7.1f ps FF" $before_ss $before_ff \
+        $offs_ss $offs_ff]
+    if {$offs_ff > 0} {
+        puts "CTS: east branch $tag still lags the mean at FF by [format %.1f $offs_ff] ps (estimate)"
+    }
+    incr branches
+}
+close $report
+puts "CTS: $branches east branches"
 port_skew_report $report_dir/7_cts_port_skew.txt $port_list
 
 # ----------------------------------------------------------------------------
