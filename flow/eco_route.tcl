@@ -153,3 +153,95 @@ proc swap_slew_drivers {} {
     }
     return $swapped
 }
+
+# The round sizes its hold delay ahead of the full route, on the old
+# parasitics and with none on the nets that it adds, and the new route moves
+# some paths by a few ps. In run r14 a cell driving a port register's loads in
+# the lanes lost half its load when a sibling load took a hold buffer, and its
+# path fell from +15.0 ps before the round to +4.3 ps at FF after it. Each
+# path still below target_ps of hold slack after the route gets the cells on
+# it, from its endpoint back, swapped to their twin of the next higher
+# threshold (SLVT to LVT, LVT to RVT), which has the same layout and pins, so
+# no wire changes. A cell is swapped only while the setup slack at each of its
+# pins, a register's data input among them, with the test ports held at 0 as
+# sign-off's func mode holds them, is at least setup_floor_ps. Returns the
+# swapped instances.
+proc swap_hold_cells {target_ps setup_floor_ps test_ports} {
+    set swapped {}
+    for {set round 0} {$round < 10} {incr round} {
+        set candidates {}
+        foreach path [find_timing_paths -path_delay min -slack_max $target_ps -group_path_count 500 -endpoint_path_count 1] {
+            set path_cells {}
+            foreach point [lreverse [get_property $path points]] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output"} {
+                    continue
+                }
+                set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+                if {$inst eq "NULL" || [$inst isDoNotTouch] || $inst in $swapped} {
+                    continue
+                }
+                set master [[$inst getMaster] getName]
+                if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin]
+                    || [regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} twin]} {
+                    lappend path_cells [list $inst $twin [get_full_name $pin]]
+                }
+            }
+            lappend candidates [list [get_full_name [get_property $path endpoint]] [get_property $path slack] $path_cells]
+        }
+        if {![llength $candidates]} {
+            break
+        }
+
+        # One cell a path a round, the first from the endpoint with setup to
+        # spare
+        set_case_analysis 0 $test_ports
+        set chosen {}
+        set short {}
+        foreach candidate $candidates {
+            lassign $candidate endpoint slack path_cells
+            set found 0
+            foreach entry $path_cells {
+                lassign $entry inst twin pin
+                if {[lsearch -exact -index 0 $chosen $inst] >= 0} {
+                    set found 1
+                    break
+                }
+                set through 1e30
+                foreach cell_pin [get_pins -of_objects [get_cells -of_objects [get_pins $pin]]] {
+                    set pin_slack [get_property $cell_pin slack_max]
+                    if {[string is double -strict $pin_slack]} {
+                        set through [expr {min($through, $pin_slack)}]
+                    }
+                }
+                if {$through >= $setup_floor_ps} {
+                    lappend chosen [list $inst $twin $endpoint $slack]
+                    set found 1
+                    break
+                }
+            }
+            if {!$found} {
+                lappend short [format "%s %.1f ps" $endpoint $slack]
+            }
+        }
+        unset_case_analysis $test_ports
+        if {![llength $chosen]} {
+            foreach line $short {
+                puts "ECO: hold below $target_ps ps and no cell to swap: $line"
+            }
+            break
+        }
+        foreach entry $chosen {
+            lassign $entry inst twin endpoint slack
+            set twin_master [[ord::get_db] findMaster $twin]
+            if {$twin_master eq "NULL"} {
+                error "no master $twin"
+            }
+            set master [[$inst getMaster] getName]
+            $inst swapMaster $twin_master
+            lappend swapped $inst
+            puts [format "ECO: %s %s -> %s for hold at %s (%.1f ps)" [$inst getName] $master $twin $endpoint $slack]
+        }
+    }
+    return $swapped
+}

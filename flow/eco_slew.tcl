@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco_slew.tcl : slew repair of the ECO round by threshold swap
+# eco_slew.tcl : slew and hold repair of the ECO round by threshold swap
 # ----------------------------------------------------------------------------
 
 source flow/common.tcl
@@ -25,10 +25,43 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 
-# Drivers swapped for slew keep their layout and wires, so the parasitics
-# stand and only the database, the DEF and the netlist are written again.
-if {[llength [swap_slew_drivers]]} {
+# Cells swapped for slew or hold keep their layout and wires, so the
+# parasitics stand and only the database, the DEF and the netlist are written
+# again. Hold is swapped up to 9 ps, 3 ps over the release's +6 ps, since
+# sign-off read hold up to 3 ps worse than the ECO round (run r7); setup
+# keeps 35 ps through every swapped cell.
+set hold_swap_ps   9.0
+set setup_floor_ps 35.0
+set test_ports [get_ports {scan_en scan_mode}]
+set swapped [swap_slew_drivers]
+set swapped [concat $swapped [swap_hold_cells $hold_swap_ps $setup_floor_ps $test_ports]]
+set text [with_output_to_variable text {report_check_types -max_slew -violators}]
+if {[regexp -line {\(VIOLATED\)$} $text]} {
+    puts $text
+    error "slew violations after the hold swaps"
+}
+if {[llength $swapped]} {
     write_stage 11_eco
     write_def     $build_dir/11_eco.def
     write_verilog -remove_cells $physical_only $build_dir/11_eco.v
 }
+
+# Slack at both corners after the swaps, setup with the test ports held
+set_case_analysis 0 $test_ports
+report_timing_summary 11_eco_swapped
+set setup {}
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    lappend setup [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+        [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}]
+}
+unset_case_analysis $test_ports
+set stream [open $report_dir/11_eco_swapped_corners.txt w]
+foreach corner {slow fast} {wns tns} $setup {
+    set scene [sta::find_scene $corner]
+    puts $stream [format "%-5s setup WNS %8.1f ps TNS %10.1f ps  hold WNS %8.1f ps TNS %10.1f ps" $corner $wns $tns \
+        [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+        [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+}
+puts $stream "\n[llength $swapped] cells swapped"
+close $stream
