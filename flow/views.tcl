@@ -45,9 +45,11 @@ if {$mode ne ""} {
     set odb $build_dir/$stage.odb
     set corner [dict get $corners $corner]
     set ::env(SPEF_$corner) $build_dir/$stage.spef
-    source scripts/timing_session.tcl
-    # The 1.0 GHz grade's constraints carry its period in the name.
+    # The 1.0 GHz grade's constraints carry its period in the name. The grade
+    # is read before the session, whose constraints set core_period_ps from
+    # CORE_PERIOD_PS.
     set grade [expr {[info exists ::env(CORE_PERIOD_PS)] && $::env(CORE_PERIOD_PS) != $core_period_ps ? "_$::env(CORE_PERIOD_PS)" : ""}]
+    source scripts/timing_session.tcl
     write_sdc -no_timestamp $view_dir/${design_top}_${mode}${grade}_$tag.sdc
     exit
 }
