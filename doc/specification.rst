@@ -703,20 +703,26 @@ west port registers are kept near the mean insertion delay. ``fab_clk`` enters
 on the north edge beside the AHB slave, and its tree serves the north end of
 the west band only.
 
-The east port registers take the ungated ``core_clk`` (section 10) from the
-leaves that the tree stage gives them. An east input has a minimum input delay
-of 0 from the mean clock, so the hold check at FF needs delay equal to the
-register's lag behind the mean at FF plus about 22 ps (the derate of the
-capture clock, the hold time and the uncertainty, less the port buffer), and
-that delay costs about 2.4 times as much at SS, out of the 229 ps inside the
-block (section 13). A register ahead of the mean at SS costs setup one for
-one. The east clock paths carry more wire than the mean register's, so they
-trail the mean by more at FF than at SS (about 15 ps at SS and 20 ps at FF).
-Moving their leaves up the tree was tried and moved them at SS but hardly at
-FF, which cost more setup than it saved. Hold on the east inputs is repaired
-only in the ECO round, on routed parasitics. The global-route stage leaves
-them alone, because delay sized on its estimates proved far larger than the
-inputs need. The window does not yet close at 909 ps.
+The east port registers take the ungated ``core_clk`` (section 10). An east
+input has a minimum input delay of 0 from the mean clock, so the hold check
+at FF needs delay equal to the register's lag behind the mean at FF plus about
+22 ps (the derate of the capture clock, the hold time and the uncertainty,
+less the port buffer), and that delay costs about 2.4 times as much at SS, out
+of the 229 ps inside the block (section 13). A register ahead of the mean at
+SS costs setup one for one. Wire delay hardly shrinks from SS to FF while
+cell delay falls to about 0.56 of it, so a clock path that carries more wire
+than the mean register's trails the mean by more at FF than at SS.
+
+The tree stage therefore gives each group of east leaves that share a driver
+and do not lead the mean at FF by 10 ps or more a branch of two clock buffers
+of its own: one beside the leaves, just west of the fence, and one half-way
+to the tree net that feeds it, chosen so that the branch keeps the depth of
+the tree and comes about 16 ps ahead of the mean at SS by the tree stage's
+estimate. The branch is mostly cell delay, so it scales between corners as the
+mean does. Hold on the east inputs is repaired only in the ECO round, on
+routed parasitics. The global-route stage leaves them alone, because delay
+sized on its estimates proved far larger than the inputs need. Section 13
+gives the window that results.
 
 The second stage of the core reset synchronizer
 (``u_core_reset_sync.stage2_q``) is clocked from higher up the tree, at least

@@ -49,6 +49,7 @@ r12    11_eco      -15.2         -154.9      -4.9       0         0          6,1
 r13    11_eco      -33.1 [2]     -1,024.3    -8.8 [2]   0         0          not run     ``r12_speed_grade.rst``
 r13b   11_eco      not run       not run     not run    not run   not run    not run     ``r12_speed_grade.rst``
 r12b   11_eco      -67.2 [2]     -2,352.2    -27.4 [2]  0         0 [3]      not run     ``r12_speed_grade.rst``
+r14    11_eco      +32.7         0           +8.7       0         0          6,183 um2   ``r12_speed_grade.rst``
 =====  ==========  ============  ==========  =========  ========  =========  ==========  ==========================
 
 [1] With ideal clocks, before the clock tree.
@@ -108,6 +109,12 @@ are the sign-off command's. r13 and r12b are the flow's reports, and r13b
 was stopped in its ECO round. None meets
 the window of the east inputs. Trial t5 ran the metal-only stage on the
 database of r9 at 1,000 ps and showed it clearing DRT-1231 by itself.
+Run r14 repeated r12 from the tree stage with a clock branch of its own for
+the east leaves and a threshold swap for hold after the ECO round's route,
+and was signed off at both levels with ``--record``: SIGNOFF PASS at
+``shp_1100`` (figures above, 909 ps) and at ``shp`` (+123.7 ps at
+1,000 ps), every project script passing (``r12_speed_grade.rst``,
+section 9, and ``r14/``).
 
 The timing models of release 1.0.1 were derived on the r4 database in the
 working build, which no flow stage rebuilt, and checked against it at every

@@ -1,5 +1,5 @@
 ==================================================
-Runs r12 and r13: closure of the 1.1 GHz grade
+Runs r12 to r14: closure of the 1.1 GHz grade
 ==================================================
 
 1. Starting point
@@ -249,8 +249,93 @@ status handshake was still busy one cycle before the core logic left a
 reset of 14 cycles``), 16 passes with no cycle to spare and 17, the minimum
 of the specification, keeps one.
 
-9. Not run or not met
-=====================
+9. Run r14
+==========
+
+The clock paths of r12 were read stage by stage on its final database
+(routed parasitics, OpenSTA, one arrival a pin at each corner). The east
+leaves of the north half, which hold the ``cor_*`` registers, hung on
+``clkbuf_3_7_0``, which sat 40 um from the edge and drove twelve leaves
+along the fence, and that buffer hung on the level-1 net ``clknet_1_1_0``,
+which the tree stage had also given the clock gates of three SRAMs at the
+north edge. Both wires cost about as much at FF as at SS:
+
+==================================  ==============  ==============
+Stage of ``cor_data_q[11]``, r12    SS (ps)         FF (ps)
+==================================  ==============  ==============
+wire ``clknet_1_1_0`` to level 3    25.0            24.8
+``clkbuf_3_7_0``, cell              49.8            27.9
+wire ``clknet_3_7_0`` to the leaf   15.8            16.9
+leaf buffer, cell                   38.9            23.6
+==================================  ==============  ==============
+
+The south leaves (``shp_*`` registers) hung on level-3 buffers beside the
+edge, with 17 ps of wire, and led the mean by about 22 ps at SS and 16 ps at
+FF. The wire, not the number of buffers, made the north lag at FF.
+
+Run r14 repeated r12 from the tree stage in ``build/r14`` with the branch of
+792177a (``flow/cts.tcl``, report ``7_cts_east_branch.txt``). Each group of
+east leaves that share a driver, hold mostly east port registers and lead
+the mean at FF by less than 10 ps takes two ``BUFx12`` of its own, one 8 um
+west of the leaves and one half-way to the feed, and the feed is the net
+that keeps the depth of the tree unless its neighbour comes nearer 16 ps
+ahead of the mean at SS. Two groups took a branch, both fed from
+``clknet_0_core_clk_regs``:
+
+=====================  ======  ==========  ===================  ===================  ===================
+Group                  leaves  registers   estimate before      estimate after       routed, final stage
+=====================  ======  ==========  ===================  ===================  ===================
+north (``cor_*``)      11      130         +23.4 / +25.7 ps     -26.1 / -14.5 ps     -36 / -21 ps
+south (``shp_*``)      4       34          -11.5 / -5.5 ps      -33.2 / -19.3 ps     -42 / -26 ps
+=====================  ======  ==========  ===================  ===================  ===================
+
+(offsets from the mean register at SS / FF; the routed figures are the
+leaves' means on ``10_final.spef``). The placement estimate put both
+branches about 10 ps later at SS and 6 ps later at FF than the routed
+layout did, the reverse of the correction that the south leaves of r12
+suggested, so the registers came out further ahead than aimed at. Global
+route ended with no overflow, +27.5 ps of setup and hold short by at most
+10.3 ps at FF, against -63.5 ps in r12. At the final stage, before the ECO
+round, the worst east inputs had:
+
+.. code-block:: text
+
+   port              setup SS   hold FF   hold SS  delay FF  delay SS   offs SS   offs FF
+   cor_valid             82.0       8.3      27.1      10.0      21.2     -35.8     -21.2
+   cor_data[127]         98.1       1.4      12.7       0.0       0.0     -36.2     -21.7
+   cor_data[85]          99.1       0.9      11.8       0.0       0.0     -36.3     -21.8
+   cor_data[10]          99.7      -0.4      10.8       0.0       0.0     -35.1     -20.5
+
+(``runs/r14/east_window_final.txt``), with setup +66.0 ps at SS
+elsewhere. The port-register skew of the tree stage was 31.4 ps by its
+estimate and 44.1 ps at the final stage, with the south branch's
+``shp_data_q[40]`` furthest from the mean, against the bound of 45.5 ps.
+
+The ECO round put 285 hold buffers in and routed the block again. Its report
+gave setup +26.8 ps and hold +4.3 ps at FF. The short paths were no longer
+east inputs but paths from the early east registers into the lanes, one
+inverter long, whose capture registers sit near the mean: an inverter
+driving ``u_sf.step_q[9]`` of lane 2 from ``cor_data_q[42]`` lost half its
+load when a sibling load took a hold buffer, and its path fell from
++15.0 ps at the final stage to +4.3 ps. The round sizes its hold delay
+ahead of the route with no parasitics on the nets it adds, so it cannot see
+this. Its post-route session now swaps the cells of each path below 9 ps
+to their next higher threshold, the same layout and pins, while every pin of
+the cell keeps 35 ps of setup (57df0cb, ``flow/eco_route.tcl``). It swapped
+ten cells (eight inverters and two port registers from LVT to RVT), and
+refused the port register ``cor_data_q[5]``, whose own input would have
+fallen below the floor. The flow's report after the swaps:
+
+.. code-block:: text
+
+   slow  setup WNS     26.8 ps TNS        0.0 ps  hold WNS     22.5 ps TNS        0.0 ps
+   fast  setup WNS    123.6 ps TNS        0.0 ps  hold WNS      8.7 ps TNS        0.0 ps
+
+The swap ran on r14's database as the ECO round wrote it, in a session of
+its own, as the make rule runs it after ``flow/eco.tcl``.
+
+10. Not run or not met
+======================
 
 - No layout of 1.3 meets the east input window, so none was signed off in
   full. The partial sign-off of r12 at ``shp_1100`` (every check but lock,

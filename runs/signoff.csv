@@ -3,18 +3,37 @@ shp,bench_lanes,8
 shp,bench_latency_max_cycles,520
 shp,bench_latency_min_cycles,520
 shp,bench_user_bits_per_cycle,120
-shp,cell_area_um2,6895.84
+shp,cell_area_um2,6182.88
 shp,core_area_um2,26724.6
 shp,die_area_um2,27445.4
 shp,excepted_endpoints,1718
 shp,exceptions,14
-shp,hold_slack_ns,0.008751
+shp,hold_slack_ns,0.008742
 shp,latency_spread_cycles,0
-shp,max_delays_ns,1
+shp,max_delays_ns,0.909
 shp,period_ns,1
-shp,power_mw,63.5368
-shp,setup_slack_ns,0.026242
-shp,synth_cells,49400
-shp,timed_endpoints,23192
+shp,power_mw,60.407
+shp,setup_slack_ns,0.123716
+shp,synth_cells,43129
+shp,timed_endpoints,22424
 shp,user_bits_per_lane_cycle,15
-shp,wire_length_um,370354
+shp,wire_length_um,341831
+shp_1100,bench_lanes,8
+shp_1100,bench_latency_max_cycles,520
+shp_1100,bench_latency_min_cycles,520
+shp_1100,bench_user_bits_per_cycle,120
+shp_1100,cell_area_um2,6182.88
+shp_1100,core_area_um2,26724.6
+shp_1100,die_area_um2,27445.4
+shp_1100,excepted_endpoints,1718
+shp_1100,exceptions,14
+shp_1100,hold_slack_ns,0.008742
+shp_1100,latency_spread_cycles,0
+shp_1100,max_delays_ns,0.909
+shp_1100,period_ns,0.909
+shp_1100,power_mw,66.335
+shp_1100,setup_slack_ns,0.032716
+shp_1100,synth_cells,43129
+shp_1100,timed_endpoints,22424
+shp_1100,user_bits_per_lane_cycle,15
+shp_1100,wire_length_um,341831
