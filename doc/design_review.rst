@@ -233,8 +233,8 @@ failed on the plan or the limits as they then stood, and both were corrected
 for each. The findings are numbered on from the nine of the first review,
 which are the first nine rows of section 1. The last row is the change to the
 branch-cost stage that followed finding 13, with the check that it changes no
-output. Every covering run in this table is planned, since none has yet run
-on the design of release 1.3.
+output. Each covering run in this table names the run of release 1.3
+that covered it.
 
 .. list-table::
    :header-rows: 1
@@ -263,8 +263,10 @@ on the design of release 1.3.
      - placed and routed runs at 909 ps that report, for the worst east
        inputs, the hold delay, its cost at SS and the port registers' offset
        from the mean at SS and FF, and sign-off setup and hold at SS and FF
-       at level ``shp_1100``, in the 1.3 candidate runs and the release run
-       of 1.3 (run table) (planned)
+       at level ``shp_1100``: runs r12, r13 and r14 (east window at the final
+       stage and after the ECO round, ``scripts/east_window.tcl``), sign-off
+       of r14 at both levels (setup +32.7 ps at 909 ps on ``cor_data[55]``,
+       hold +8.7 ps at FF) and the release run r15 (run table)
    * - 11
      - The limits of level ``shp_1100`` kept the latency rule of level
        ``shp``, at most 528 cycles and identical for every beat. A build of
@@ -275,7 +277,8 @@ on the design of release 1.3.
      - Goals of level ``shp_1100`` hold the latency at exactly 520 cycles,
        as minimum and maximum.
      - the latency goals of level ``shp_1100`` (minimum and maximum 520) and
-       the testbench's latency figures at both levels (planned)
+       the testbench's latency figures at both levels: 520 for every beat in
+       the sign-off of r14 at both levels and in the release run r15
    * - 12
      - The core reset and scan ports were budgeted in ``func`` at 50 % of the
        period. At 909 ps that leaves 454.5 ps outside, so the block would
@@ -285,7 +288,8 @@ on the design of release 1.3.
      - An entry ahead of the general one in the limits of level ``shp_1100``
        holds ``core_rst_n`` and ``scan_*`` at 500 ps in ``func``, and the
        constraints give them 500 ps at both grades.
-     - sign-off ``sdc`` check of level ``shp_1100`` (planned)
+     - sign-off ``sdc`` check of level ``shp_1100``, passed in the sign-off
+       of r14 and the release run r15
    * - 13
      - The plan gave the branch-cost stage as 70 to 90 ps short at 909 ps,
        which is the case of the east inputs. From its +44.1 ps in run r9 the
@@ -294,7 +298,9 @@ on the design of release 1.3.
      - minor
      - Figures corrected. The stage was then shortened without a new cycle
        (last row).
-     - stage table at 909 ps before and after the change (planned)
+     - stage table at 909 ps before and after the change: -46.9 ps on the
+       routed 1.2 layout, +141.1 ps at placement in r12 and +98.2 ps signed
+       off in r14 (``runs/r12/``, ``runs/r14/stage_table.rst``)
    * - 14
      - The minimum core reset of 16 cycles loses its spare cycle at 909 ps.
        With the fabric at 2.5 ns the status handshake's 10 ns of fabric time
@@ -307,8 +313,9 @@ on the design of release 1.3.
      - testbench reset runs (``+test=reset_min``, ``+test=core_reset``) at
        both levels, at 16 cycles with the fabric at 2.5 core periods, where
        14 cycles are needed, and the directed reset runs of ``tests/grade``
-       at 17 cycles with the core at 909 ps and the fabric at 2.5 ns
-       (planned)
+       at 17 cycles with the core at 909 ps and the fabric at 2.5 ns: the
+       ``bench`` check of r14 at both levels and ``tests/grade`` in its
+       sign-off run, and again in the release run r15
    * - 15
      - Power scales to about 69.9 mW at 1.1 GHz (the 63.54 mW of run r9
        times 1.1) before any added register or repair, and the grade had no
@@ -318,7 +325,8 @@ on the design of release 1.3.
      - Power is held to 77 mW at 1.1 GHz, the 70 mW budget scaled with the
        clock, and each SRAM is taken at 4.4 mW for the IR drop. The plan now
        gives the latency and SRAM clocks of the design.
-     - sign-off power and IR drop at both levels (planned)
+     - sign-off power and IR drop at both levels: 66.33 mW and 0.98 % at
+       909 ps, 60.41 mW and 0.89 % at 1,000 ps (run r14)
    * -
      - Change to the branch-cost stage. The branch-cost unit registers only
        the coded costs of cells 1 and 3 (5 bits, 80 register bits per lane)
@@ -332,4 +340,5 @@ on the design of release 1.3.
        metrics still hold (*shp_top Specification*, sections 3.3 and 13).
      - the locked testbench on the new RTL at both levels, with every shaped
        beat checked against the model, the lane unit test,
-       ``make lane-test`` (planned), and the argument in the fix column
+       ``make lane-test`` in CI, and the argument in the fix column; the
+       ``bench`` check of r14 at both levels passed

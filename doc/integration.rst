@@ -6,10 +6,12 @@ shp_top Integration Notes
 ========
 
 ``shp_top`` is the trellis shaping encoder and inverse for four ONFI channels,
-hardened flat on ASAP7 as the level ``shp``. Four instances serve the 16
+hardened flat on ASAP7 as the level ``shp``, and since release 1.3 also as
+the level ``shp_1100`` from the same layout. Four instances serve the 16
 channels of the controller. Each instance has eight lanes (``LANES`` = 8) and
-six ``fakeram_256x128`` macros, runs its core at 1.0 GHz and is configured over
-AHB-Lite on a 400 MHz fabric clock. The ports and registers are specified in
+six ``fakeram_256x128`` macros, runs its core at 1.0 GHz, or at 1.1 GHz in
+the grade of section 1.3, and is configured over AHB-Lite on a 400 MHz
+fabric clock. The ports and registers are specified in
 *shp_top Interface*, and the design in *shp_top Specification*.
 
 Figures marked "run r6" come from the signed-off database of run r6 (stage
@@ -28,7 +30,10 @@ timing models and the view check are marked "models 1.1" and come from the
 views of run r7. Figures marked "run r9" belong to release 1.2, whose
 layout run r9 built and signed off (section 1.2). Run r11, the release run
 of commit 21e3625, rebuilt every database of run r9 byte for byte from a
-clean checkout, and the views with them. Figures marked "run r4" or "models 1.0.1" belong to release
+clean checkout, and the views with them. Figures marked "run r14" belong to
+release 1.3, whose layout run r14 built and signed off at both grades
+(section 1.3), and which the release run r15 of commit ed97727 rebuilt from a
+clean checkout. Figures marked "run r4" or "models 1.0.1" belong to release
 1.0.1, whose layout is that of run r4.
 
 1.1 Changes in release 1.1
@@ -137,28 +142,71 @@ The changes that an integrator sees are the following.
 - Netlist. The RTL is that of 1.1 with a simulation-only assertion added, and
   the synthesized netlist is equal byte for byte.
 
-1.3 Speed grade at 1.1 GHz (in progress)
-----------------------------------------
+1.3 Speed grade at 1.1 GHz
+--------------------------
 
-Release 1.3 adds a 1.1 GHz grade of the same part. It is not released, and
-the views under ``views/`` are still those of release 1.2. The grade runs
-``core_clk`` at 909 ps and keeps the function, the pins, the outline, the
-fabric clock of 400 MHz and every port budget in ns. The latency stays at
-exactly 520 core cycles, which is 473 ns at 909 ps and 520 ns at 1,000 ps.
-One layout will serve both grades, signed off at level ``shp_1100`` and at
-level ``shp``.
+Release 1.3 adds a 1.1 GHz grade of the same part. One layout, the database
+of run r14, serves both grades: it is signed off with ``core_clk`` at 909 ps
+at level ``shp_1100`` and at 1,000 ps at level ``shp``. Both grades keep the
+function, the pins, the outline, the fabric clock of 400 MHz and every port
+budget in ns of release 1.0.1, so a chip that integrated 1.0.1 takes either
+grade with no floorplan change. The main figures are given in the following
+table (run r14, sign-off command at each level).
 
-The constraints of both grades are the same files. ``constraints/func.sdc``
-takes the core period from the environment variable ``CORE_PERIOD_PS`` (909
-or 1000) and the fabric period from ``FAB_PERIOD_PS`` (2,500 ps unless set).
-Level ``shp_1100`` signs the fabric off at 2,272.5 ps, 2.5 core periods,
-because its testbench and power workload run it there, so a chip that runs
-the fabric at 2.5 ns has margin on it. ``make views`` writes the functional
-constraints at 909 ps as ``shp_top_func_ss.sdc`` and ``_ff.sdc``, with the
-fabric at 2,500 ps, and those of the 1.0 GHz grade as
-``shp_top_func_1000_ss.sdc`` and ``_ff.sdc``. The timing models carry no
-period and serve both grades. The power figures of the grade will be given
-at release.
+==================================  ========================  ========================  ========================
+Figure                              Release 1.2 (run r9)      1.3 at 1,000 ps           1.3 at 909 ps
+==================================  ========================  ========================  ========================
+sign-off level                      ``shp``                   ``shp``                   ``shp_1100``
+outline, signal and supply pins     equal to 1.0.1            equal to 1.0.1            equal to 1.0.1
+latency, write to shaped output     520 cycles, 520 ns        520 cycles, 520 ns        520 cycles, 472.7 ns
+setup slack, SS, ``func``           +26.2 ps                  +123.7 ps                 +32.7 ps
+hold slack, FF and SS               +8.8, +14.7 ps            +8.7, +17.5 ps            +8.7, +17.5 ps
+fabric clock of the power workload  2.5 ns                    2.5 ns                    2.2725 ns
+power, bench workload, TT           63.5 mW                   60.4 mW                   66.3 mW
+static drop, ``VDD``                0.86 %                    0.89 %                    0.98 %
+power assumed for each SRAM         4 mW                      4 mW                      4.4 mW
+standard cells placed, no spares    53,228                    47,053                    47,053
+standard cell area with spares      6,895.8 um²               6,182.9 um²               6,182.9 um²
+==================================  ========================  ========================  ========================
+
+The power at 909 ps is that of the testbench's workload, which ties the
+fabric clock to 2.5 core periods and so runs it at 2.2725 ns; a chip that
+runs the fabric at 2.5 ns draws a little less in the fabric domain. The
+figure at 1,000 ps is lower than release 1.2's because the netlist is
+smaller.
+
+Which views and constraints a chip uses:
+
+- Both grades use the same GDS, LEF, netlist, SPEF and the four timing
+  models of section 8.2. The models carry no clock period, so the chip's own
+  clocks decide the grade.
+- A chip that runs ``core_clk`` at 909 ps uses the constraint views
+  ``shp_top_func_ss.sdc`` and ``shp_top_func_ff.sdc``; one at 1,000 ps uses
+  ``shp_top_func_1000_ss.sdc`` and ``shp_top_func_1000_ff.sdc``. Both write
+  the fabric at 2,500 ps. ``shp_top_shift_*.sdc`` serve both.
+- The source constraints are the same files for both grades.
+  ``constraints/func.sdc`` takes the core period from the environment
+  variable ``CORE_PERIOD_PS`` (909 or 1000) and the fabric period from
+  ``FAB_PERIOD_PS`` (2,500 ps unless set). Level ``shp_1100`` signs the
+  fabric off at 2,272.5 ps, 2.5 core periods, because its testbench and
+  power workload run it there, so a chip that runs the fabric at 2.5 ns has
+  margin on it.
+- At 909 ps the crossings between the two clocks are bounded by 909 ps in
+  both modes, and the core reset and the scan ports keep 500 ps. The minimum
+  core reset is 17 ``core_clk`` cycles (15.5 ns) at 909 ps, and 16 ns meets
+  both grades (*shp_top Specification*, section 8.2).
+
+The changes inside the block that an integrator sees are the following.
+
+- The east port registers sit in a fence 3.24 um wide along the east edge,
+  each in the row of its pin, on the ungated clock and on a clock branch of
+  their own that leads the mean register by about 35 ps at SS and 20 ps at
+  FF. The port budgets still count from the mean arrival (section 5.1).
+- The port-register skew is 43.9 ps at SS, within the 45.45 ps of the
+  grade; the furthest register is an ``shp_data`` output register.
+- The netlist is new: the branch cost is registered in coded form, so the
+  scan chains hold other flops than in 1.2 and test patterns must be
+  generated from the netlist of 1.3.
 
 2. Outline, pins and keep-out
 =============================

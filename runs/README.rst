@@ -50,6 +50,8 @@ r13    11_eco      -33.1 [2]     -1,024.3    -8.8 [2]   0         0          not
 r13b   11_eco      not run       not run     not run    not run   not run    not run     ``r12_speed_grade.rst``
 r12b   11_eco      -67.2 [2]     -2,352.2    -27.4 [2]  0         0 [3]      not run     ``r12_speed_grade.rst``
 r14    11_eco      +32.7         0           +8.7       0         0          6,183 um2   ``r12_speed_grade.rst``
+t6     12_meco     not run       not run     not run    0         65 [3]     not run     ``r9_eco_trial.rst``
+r15    11_eco      +32.7         0           +8.7       0         0          6,183 um2   ``r15_release.rst``
 =====  ==========  ============  ==========  =========  ========  =========  ==========  ==========================
 
 [1] With ideal clocks, before the clock tree.
@@ -114,7 +116,13 @@ the east leaves and a threshold swap for hold after the ECO round's route,
 and was signed off at both levels with ``--record``: SIGNOFF PASS at
 ``shp_1100`` (figures above, 909 ps) and at ``shp`` (+123.7 ps at
 1,000 ps), every project script passing (``r12_speed_grade.rst``,
-section 9, and ``r14/``).
+section 9, and ``r14/``). Trial t6 ran ``make eco-trial`` on the database of r14, and its
+metal-only route stopped at 65 violations, so it was not signed off
+(``r9_eco_trial.rst``, section 7). Run r15 is the release run of 1.3, one
+``make signoff`` with the release bars in a clean checkout of ed97727. It
+gave SIGNOFF PASS at both levels, passed every project script and rebuilt
+every database of r14 from the tree stage on byte for byte, and its views
+(``r15_release.rst``).
 
 The timing models of release 1.0.1 were derived on the r4 database in the
 working build, which no flow stage rebuilt, and checked against it at every

@@ -188,21 +188,23 @@ The following table gives the window of the worst east input in each run,
 from ``scripts/east_window.tcl`` on the routed parasitics of the final stage
 (before the ECO round) and from the flow's report after it.
 
-==============================  ===============  ===============  ===============
-Figure                          r9 at 909 ps     r12              r13
-==============================  ===============  ===============  ===============
-register offset, SS             -3.5 ps          +14.7 ps         -3.7 ps
-register offset, FF             +4.3 ps          +19.5 ps         +17.4 ps
-hold slack at FF, no delay      -23.2 ps [3]     -44.7 ps         -45.6 ps
-setup slack at SS, no delay     +119.1 ps [3]    +143.9 ps        +126.3 ps
-hold delay put in, SS           191.4 ps         two HB2, 130 ps  two HB2, 130 ps
-setup after the ECO round       -72.3 ps         -15.2 ps [1]     -33.1 ps [2]
-hold after the ECO round, FF    +53.2 ps         -4.9 ps [1]      -8.8 ps [2]
-==============================  ===============  ===============  ===============
+==============================  ===============  ===============  ===============  ===============
+Figure                          r9 at 909 ps     r12              r13              r14
+==============================  ===============  ===============  ===============  ===============
+register offset, SS             -3.5 ps          +14.7 ps         -3.7 ps          -35.0 ps
+register offset, FF             +4.3 ps          +19.5 ps         +17.4 ps         -20.3 ps
+hold slack at FF, no delay      -23.2 ps [3]     -44.7 ps         -45.6 ps         -0.6 ps
+setup slack at SS, no delay     +119.1 ps [3]    +143.9 ps        +126.3 ps        +98.1 ps
+hold delay put in, SS           191.4 ps         two HB2, 130 ps  two HB2, 130 ps  one cell, 65.7 ps
+setup after the ECO round       -72.3 ps         -15.2 ps [1]     -33.1 ps [2]     +32.7 ps [1]
+hold after the ECO round, FF    +53.2 ps         -4.9 ps [1]      -8.8 ps [2]      +8.7 ps [1] [4]
+==============================  ===============  ===============  ===============  ===============
 
 [1] Sign-off ``slack`` check at level ``shp_1100``.
 [2] The flow's report of the ECO round.
 [3] The slack with the delay of the global-route stage taken out.
+[4] The least hold slack of the block, on a path from an east register
+into a lane; the east inputs themselves keep +28.4 ps and more at FF.
 
 The window needs the register at or ahead of the mean at FF. Each ps of lag
 at FF costs about 2.4 ps of setup at SS through the delay cells, and the
@@ -211,11 +213,10 @@ capture clock, 6 ps hold time, 8 ps uncertainty) against a port buffer of
 about 10 ps. With the register at the mean at FF, about 36 ps of delay at
 FF (86 ps at SS) leaves about +40 ps of setup. Attempts r12 and r13 moved the
 register at SS but not at FF, because the east clock paths are longer in
-wire than the mean register's. The next attempt is a clock branch for the
-east fence whose delay is mostly in cells, with short leaves near the
-registers, so that it scales between corners as the mean does, together with a hold repair of the
-east inputs that sizes LVT delay on estimated wires and keeps no more margin
-than the target of +6 ps needs.
+wire than the mean register's. Run r14 (section 9) gave the east leaves a
+clock branch whose delay is mostly in cells, which put the registers ahead
+of the mean at both corners; the ECO round's general hold repair then needed
+one delay cell per input, and the window closed at +32.7 ps of setup.
 
 The clock path of ``cor_data_q[11]`` on the final database of r12 shows
 where the lag at FF comes from. Its upper levels scale with the corner as
@@ -337,12 +338,20 @@ its own, as the make rule runs it after ``flow/eco.tcl``.
 10. Not run or not met
 ======================
 
-- No layout of 1.3 meets the east input window, so none was signed off in
-  full. The partial sign-off of r12 at ``shp_1100`` (every check but lock,
-  bench, coverage, mutants, frozen, rebuilt, levels, faults and record)
-  failed ``slack`` on the east inputs, and ``power``, ``ir`` and ``sdc`` on the
-  fabric period, which ``FAB_PERIOD_PS`` settled at b5ced06 for later runs.
-  The other checks passed, DRC and LVS among them.
-- The views were not rebuilt, and ``runs/signoff.csv`` holds no figure of
-  level ``shp_1100``.
-- The trial metal-only ECO was not repeated on a 1.3 database.
+- Runs r12, r13, r13b and r12b were not signed off in full. The partial
+  sign-off of r12 at ``shp_1100`` (every check but lock, bench, coverage,
+  mutants, frozen, rebuilt, levels, faults and record) failed ``slack`` on
+  the east inputs, and ``power``, ``ir`` and ``sdc`` on the fabric period,
+  which ``FAB_PERIOD_PS`` settled at b5ced06 for later runs.
+- Run r14 was signed off in full at both levels with ``--record``
+  (``r14/signoff_summary.txt``). Its ECO round and the post-route swap were
+  run stage by stage in ``build/r14``, the swap in a session of its own on
+  the database that the round wrote, and the hash of the round was then set
+  to the new scripts by hand; the release run r15 builds every stage again
+  from the committed files.
+- The port-register skew of r14 signs off at 43.9 ps against 45.45 ps. The
+  south branch, which took the ``shp_*`` output registers whose lead at FF
+  was under 10 ps by the estimate, put them 44 ps ahead of the mean at SS.
+  Leaving that group on the tree was not tried.
+- The trial metal-only ECO on r14 (trial t6) stopped in its route and was
+  not signed off (``r9_eco_trial.rst``, section 7).

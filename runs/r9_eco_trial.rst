@@ -271,7 +271,43 @@ because its change script is the t2 one that the directed ECO test and the
 sign-off of t3 already cover, and the database is no longer the one being
 released. The change script of release 1.3 holds only the change.
 
-7. Findings
+7. Trial t6 on the 1.3 candidate
+================================
+
+Trial t6 ran ``make eco-trial`` with ``ECO_START=build/r14/11_eco``, the
+database that run r14 built and signed off for release 1.3, and the change
+script written for the 1.3 netlist (``tests/eco/change.tcl``). The directed
+test of the amendment passed (``ECO PASS 34 checks``) and the patched RTL
+was synthesized. ``make meco`` then took cluster ``spare_c56``, 15.2 um from
+the read-error register, used 7 spares and touched 14 nets. The touched-net
+route stopped on DRT-1231 at an untouched pin, which the stage rerouted by
+itself as in t5:
+
+.. code-block:: text
+
+   ECO change: cluster spare_c56, 15.2 um from the read-error register
+   ECO: 7 spares used, 14 nets to route again
+   ECO: detailed routing of the touched nets stopped: DRT-1231
+   ECO: net5991 routed again for its pin u_cfg_cdc.config_holding_q\[47\]$_DFFE_PP_/SE (DRT-1231)
+   ECO: detailed routing of the touched nets left 65 violations
+   ECO: wires of all 47820 signal nets removed, the block is routed again
+   Error: metal_eco.tcl, 154 detailed routing left 65 violations
+
+The touched-net route fell from 9,354 violations to 65 by its fourth
+iteration and stayed at 65 to its twentieth, and the full-route fallback
+went from 9,356 to 65 and stayed there. The stage stopped after 3,650 s
+and wrote no database, so trial t6 was not signed off. The 65 markers are
+38 metal spacings, 20 shorts and 7 end-of-line rules, 50 of them on M1 and
+M2 and 9 on M6. They lie at the root buffers of the gated search and trace
+clocks, the read clock and ``core_clk_regs`` against the supply rails, and
+on a few signal nets, among them the spare cluster's tie net and the core
+run net that the change connects. The ECO round of r14 had routed the same
+block, before its fill went in, to 0 violations. The metal-only stage routes
+with the fill and every cell in place, and that is the difference found
+between the two routes, but it was not tried whether it is the cause. The
+trial metal-only ECO on the 1.3 database is therefore open.
+
+8. Findings
 ===========
 
 - A route of only the touched nets works on a released database. It can
@@ -282,3 +318,7 @@ released. The change script of release 1.3 holds only the change.
   threshold swap changes the implant. No spare buffer was needed in t3.
 - The spare mix served the change from one cluster. No change of the mix
   followed from the trials.
+- On the 1.3 candidate the route of the metal-only stage, touched nets and
+  fallback alike, stopped at 65 violations that its fill-in-place route
+  could not clear (trial t6). The next step is a route of the same change
+  with the fill taken out and put back, in the order of the ECO round.
