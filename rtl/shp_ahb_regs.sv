@@ -7,7 +7,8 @@ module shp_ahb_regs #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   bus_rst_n,
+  input  logic                   fab_pin_rst_n,
+  input  logic                   core_pin_rst_n,
 
   // AHB-Lite slave
   input  logic                   hsel,
@@ -46,8 +47,8 @@ module shp_ahb_regs #(
   // Address phase
   // --------------------------------------------------------------------------
 
-  // The address phase is captured without reset, so that a transfer issued
-  // while the register file is still held in reset is kept and waits.
+  // The address phase is captured in and out of reset, so that a transfer
+  // issued while the register file is in reset is kept and waits.
   logic        active_q;
   logic [11:0] address_q;
   logic        write_q;
@@ -64,12 +65,17 @@ module shp_ahb_regs #(
   // only NONSEQ and SEQ against IDLE and BUSY matter
   assign unused_htrans = htrans[0];
 
-  // The raw port reset clears the transfer flag and the stall while the master
-  // is held in reset, so no state from power-up survives into the first
-  // transfer. It is released while the bus is idle, when neither flop changes,
-  // so the raw reset needs no synchronizer here.
+  // From a random power-up state the transfer flag and the stall could hold
+  // each other when hready is taken from hreadyout. While both reset pins are
+  // low, as at power-up, the raw resets clear them; the master keeps the bus
+  // idle then, so neither flop changes when either pin is released. A fabric
+  // reset alone leaves them to the logic below.
+  logic power_up_clear;
+
+  assign power_up_clear = ~fab_pin_rst_n & ~core_pin_rst_n;
+
   always_ff @(posedge clk) begin
-    if (!bus_rst_n) begin
+    if (power_up_clear) begin
       active_q <= 1'b0;
     end else if (hready) begin
       active_q <= hsel & htrans[1];
@@ -88,22 +94,27 @@ module shp_ahb_regs #(
   // Data phase
   // --------------------------------------------------------------------------
 
-  // A data phase is stalled while the register file was in reset during the
-  // cycle before it, so the transfer completes once the file has left reset.
+  // A data phase is stalled while the register file is in reset or the
+  // fabric reset pin is low. The pin leads the synchronized reset by two
+  // edges, so a data phase ends only at an edge at which the file is out of
+  // reset, also when the reset comes again while it waits. A late sample of
+  // the pin can only add a wait state.
   logic hreadyout_q;
 
   always_ff @(posedge clk) begin
-    if (!bus_rst_n) begin
+    if (power_up_clear) begin
       hreadyout_q <= 1'b1;
     end else begin
-      hreadyout_q <= ~(active_next & ~rst_n);
+      hreadyout_q <= ~(active_next & (~rst_n | ~fab_pin_rst_n));
     end
   end
 
   logic       write_done;
   logic [3:0] byte_strobe;
 
-  assign write_done = active_q & write_q & hreadyout_q & rst_n;
+  // hreadyout_q is 1 in a data phase only if the register file is out of
+  // reset at the edge that ends it, and the file's reset overrides a write.
+  assign write_done = active_q & write_q & hreadyout_q;
 
   always_comb begin
     case (size_q)

@@ -8,6 +8,7 @@ module shp_cfg_cdc #(
 ) (
   input  logic                   fab_clk,
   input  logic                   fab_rst_n,
+  input  logic                   fab_pin_rst_n,
   input  logic                   core_clk,
   input  logic                   core_rst_n,
 
@@ -68,9 +69,14 @@ module shp_cfg_cdc #(
     .q   (config_request_core)
   );
 
+  // The acknowledge is held at 1 while the core logic is in reset, so the
+  // fabric drops a request that it raised before or at the start of the
+  // reset and loads a fresh copy only once the core has left reset and
+  // dropped the acknowledge. A request still up when the reset ends is
+  // acknowledged without a load.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      config_ack_q <= 1'b0;
+      config_ack_q <= 1'b1;
     end else begin
       config_ack_q <= config_request_core;
     end
@@ -128,9 +134,13 @@ module shp_cfg_cdc #(
     .q   (status_request_fab)
   );
 
+  // Held at 1 during a fabric reset in the same way, and from the first edge
+  // that samples the pin low. The two edges gained let a request that the
+  // core raised before it saw the acknowledge arrive before the fabric
+  // leaves even a reset of the minimum length, so it is not taken.
   always_ff @(posedge fab_clk) begin
-    if (!fab_rst_n) begin
-      status_ack_q <= 1'b0;
+    if (!fab_rst_n || !fab_pin_rst_n) begin
+      status_ack_q <= 1'b1;
     end else begin
       status_ack_q <= status_request_fab;
     end

@@ -109,7 +109,8 @@ module shp_top #(
   ) u_ahb_regs (
     .clk            (fab_clk),
     .rst_n          (fab_rst_sync_n),
-    .bus_rst_n      (fab_rst_n),
+    .fab_pin_rst_n  (fab_rst_n),
+    .core_pin_rst_n (core_rst_n),
     .hsel           (hsel),
     .haddr          (haddr),
     .htrans         (htrans),
@@ -131,6 +132,7 @@ module shp_top #(
   ) u_cfg_cdc (
     .fab_clk         (fab_clk),
     .fab_rst_n       (fab_rst_sync_n),
+    .fab_pin_rst_n   (fab_rst_n),
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_sync_n),
     .config_master   (config_master),
@@ -154,7 +156,7 @@ module shp_top #(
   logic             read_error;
 
   shp_clock_gate u_shadow_gate (
-    .clk       (core_clk),
+    .clk        (core_clk),
     .enable    (shadow_clock_enable | core_reset),
     .scan_en   (scan_en),
     .gated_clk (shadow_clk)
@@ -196,7 +198,7 @@ module shp_top #(
   logic [WORD_BITS-1:0] fill_data;
 
   shp_clock_gate u_fill_gate (
-    .clk       (core_clk),
+    .clk        (core_clk),
     .enable    (fill_clock_enable | core_reset),
     .scan_en   (scan_en),
     .gated_clk (fill_clk)
@@ -256,14 +258,14 @@ module shp_top #(
   logic                 shaped_valid;
 
   shp_clock_gate u_search_read_gate (
-    .clk       (core_clk),
+    .clk        (core_clk),
     .enable    (search_read_clock_enable | core_reset),
     .scan_en   (scan_en),
     .gated_clk (search_read_clk)
   );
 
   shp_clock_gate u_trace_out_gate (
-    .clk       (core_clk),
+    .clk        (core_clk),
     .enable    (trace_out_clock_enable | core_reset),
     .scan_en   (scan_en),
     .gated_clk (trace_out_clk)
@@ -452,7 +454,7 @@ module shp_top #(
   logic read_clock_enable;
 
   shp_clock_gate u_read_gate (
-    .clk       (core_clk),
+    .clk        (core_clk),
     .enable    (read_clock_enable | core_reset),
     .scan_en   (scan_en),
     .gated_clk (read_clk)
