@@ -120,7 +120,7 @@ include flow/backend.mk
 SIGNOFF       ?= signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: model-test lane-test reset-sim grade-test bench ci eco-trial
+.PHONY: model-test lane-test reset-sim grade-test outcome-test bench ci
 
 model-test:
 	python3 -m pytest -q model
@@ -136,6 +136,10 @@ reset-sim:
 grade-test:
 	bash tests/grade/run.sh
 
+# Outcomes of the resets at the ports, both grades, 8 and 7 lanes
+outcome-test:
+	bash tests/outcomes/run.sh
+
 bench:
 	$(SIGNOFF) run signoff/shp_1100.toml --only lock,design,bench --out build/signoff/bench_1100 -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/shp.toml --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_CORES)
@@ -144,10 +148,6 @@ bench:
 ci:
 	bash .ci/steps.sh
 
-# Trial metal-only ECO: the change of tests/eco on the spares of the signed-off
-# layout, in build/eco, signed off by tests/eco/shp_eco.toml
-eco-trial:
-	bash tests/eco/trial.sh
 
 # ----------------------------------------------------------------------------
 # Sign-off

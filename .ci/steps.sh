@@ -33,7 +33,7 @@ step model      python3 -m pytest -q model
 step lane       bash tests/lane/run.sh
 step reset_x    bash tests/reset/run.sh
 step grade      bash tests/grade/run.sh
-step eco_test   bash tests/eco/run.sh build/ci/eco
+step outcomes   bash tests/outcomes/run.sh
 
 # ----------------------------------------------------------------------------
 # Sign-off: lock, design, bench, coverage, mutants

@@ -37,7 +37,7 @@ run() {
   local start=$SECONDS
   local status=0
   timeout 300 "$build/obj/shp_grade_tb" "$@" > "$log" 2>&1 || status=$?
-  grep -E '^(grade|config|core reset|fabric reset|both resets|coverage|checked|read port|GRADE)' "$log" | sed 's/^/  /'
+  grep -E '^(grade|config|core reset|fabric reset|both resets|coverage|checked|read port|first copies|GRADE)' "$log" | sed 's/^/  /'
   if [ "$status" -eq 0 ] && grep -q '^GRADE PASS$' "$log" && ! grep -q 'GRADE FAIL' "$log"; then
     passed=$((passed + 1))
     echo "pass  $name ($((SECONDS - start)) s)"

@@ -476,6 +476,7 @@ module shp_grade_tb;
         if (reg_enable) begin
           enable_push($realtime, 1'b0);
         end
+        status_copy_valid = 1'b0;
         pending_drop();
       end
       reg_enable = 1'b0;
@@ -501,8 +502,9 @@ module shp_grade_tb;
 
   // Both handshakes are watched inside the design. A holding register must
   // not change between the request that a capture answers and the capture,
-  // each reset must leave its handshake idle, and every configuration write
-  // must reach the shadow within the configuration bound. A copy is dated by
+  // no request may be on its way when a reset ends, the first copy after a
+  // reset must have been taken after it, and every configuration write must
+  // reach the shadow within the configuration bound. A copy is dated by
   // the rise of the request that it answers, the edge that loaded it.
   real    status_change_time [$];
   real    status_rise_time [$];
@@ -529,7 +531,9 @@ module shp_grade_tb;
   int     core_length_least   = 1 << 30;
   longint core_entry_cycle    = 0;
   logic   core_settled        = 1'b0;
-  logic   core_idle_previous  = 1'b1;
+  logic   core_quiet_previous = 1'b1;
+  logic   fab_pin_previous    = 1'b1;
+  logic [1:0] fab_status_previous = 2'b00;
   logic   core_logic_previous = 1'b0;
   logic   fab_logic_previous  = 1'b0;
   logic   fab_idle_previous   = 1'b1;
@@ -538,6 +542,15 @@ module shp_grade_tb;
   int     fab_request_count   = 0;
   logic   status_request_previous = 1'b0;
   logic   fab_request_previous    = 1'b0;
+
+  // First copies after a reset of the receiving side
+  real    core_exit_time       = -1.0e9;
+  real    fab_exit_time        = -1.0e9;
+  logic   config_fresh_pending = 1'b0;
+  logic   status_fresh_pending = 1'b0;
+  logic   status_copy_valid    = 1'b1;
+  int     config_fresh_count   = 0;
+  int     status_fresh_count   = 0;
 
   function automatic void keep_recent(inout real times [$], input real t);
     times.push_back(t);
@@ -591,12 +604,7 @@ module shp_grade_tb;
         reset_near = 1'b1;
       end
     end
-    for (int i = 0; i < fab_reset_begin.size(); i++) begin
-      if (fab_reset_end[i] >= t - status_bound) begin
-        reset_near = 1'b1;
-      end
-    end
-    if (reset_near) begin
+    if (reset_near || !status_copy_valid) begin
       return;
     end
     if (t - status_copy_time > status_age_worst) begin
@@ -610,6 +618,15 @@ module shp_grade_tb;
   function automatic void status_capture_edge(input real t);
     if (status_capture_next) begin
       status_copy_time = captured_copy("status", status_change_time, status_rise_time, t, fab_ns);
+      if (status_fresh_pending && status_copy_time < fab_exit_time - 1.0e-3) begin
+        fail($sformatf("the first status copy after a fabric reset was taken at %0.3f ns, before the fabric logic left reset at %0.3f ns",
+                       status_copy_time, fab_exit_time));
+      end
+      if (status_fresh_pending) begin
+        status_fresh_count = status_fresh_count + 1;
+      end
+      status_fresh_pending = 1'b0;
+      status_copy_valid    = 1'b1;
     end
   endfunction
 
@@ -617,6 +634,23 @@ module shp_grade_tb;
     return !dut.u_cfg_cdc.status_request_q && !dut.u_cfg_cdc.u_status_request_sync.stage1_q
         && !dut.u_cfg_cdc.status_request_fab && !dut.u_cfg_cdc.status_ack_q
         && !dut.u_cfg_cdc.u_status_ack_sync.stage1_q && !dut.u_cfg_cdc.status_ack_core;
+  endfunction
+
+  // When the core leaves reset, no status request may be on its way to the
+  // fabric, and no acknowledge on its way up unless a fabric reset holds it
+  function automatic logic status_quiet();
+    return !dut.u_cfg_cdc.status_request_q && !dut.u_cfg_cdc.u_status_request_sync.stage1_q
+        && !dut.u_cfg_cdc.status_request_fab
+        && (!dut.u_cfg_cdc.status_ack_q || dut.u_cfg_cdc.status_ack_core
+            || !dut.fab_rst_sync_n || !fab_rst_n);
+  endfunction
+
+  // The same for the configuration when the fabric leaves reset
+  function automatic logic config_quiet();
+    return !dut.u_cfg_cdc.config_request_q && !dut.u_cfg_cdc.u_config_request_sync.stage1_q
+        && !dut.u_cfg_cdc.config_request_core
+        && (!dut.u_cfg_cdc.config_ack_q || dut.u_cfg_cdc.config_ack_fab
+            || !dut.core_rst_sync_n);
   endfunction
 
   function automatic logic config_core_idle();
@@ -638,9 +672,11 @@ module shp_grade_tb;
     real  edge_time;
     logic running;
     logic idle;
+    logic quiet;
     edge_time = next_core_edge();
     running   = dut.core_rst_sync_n;
     idle      = status_fully_idle();
+    quiet     = status_quiet();
 
     if (running !== core_sync2) begin
       fail("the core logic does not follow core_rst_n by two edges");
@@ -676,7 +712,9 @@ module shp_grade_tb;
     // First working edge next. One reset cycle is kept for the clock gate
     // latch, so the handshake must already have been idle a cycle earlier.
     if (running && !core_logic_previous && core_resets_seen != 0) begin
-      if (!core_idle_previous) begin
+      core_exit_time       = edge_time;
+      config_fresh_pending = 1'b1;
+      if (!core_quiet_previous) begin
         fail($sformatf("the status handshake was still busy one cycle before the core logic left a reset of %0d cycles",
                        cycle - core_entry_cycle));
       end
@@ -684,7 +722,7 @@ module shp_grade_tb;
         core_length_least = int'(cycle - core_entry_cycle);
       end
     end
-    core_idle_previous  = idle;
+    core_quiet_previous = quiet;
     core_logic_previous = running;
   end
 
@@ -695,6 +733,14 @@ module shp_grade_tb;
     // Configuration writes older than the copy are now in the shadow
     if (config_load_next) begin
       holding = captured_copy("configuration", config_change_time, config_rise_time, $realtime, core_ns);
+      if (config_fresh_pending && holding < core_exit_time - 1.0e-3) begin
+        fail($sformatf("the first configuration copy after a core reset was taken at %0.3f ns, before the core logic left reset at %0.3f ns",
+                       holding, core_exit_time));
+      end
+      if (config_fresh_pending) begin
+        config_fresh_count = config_fresh_count + 1;
+      end
+      config_fresh_pending = 1'b0;
       kept = 0;
       for (int i = 0; i < config_write_time.size(); i++) begin
         if (config_write_time[i] < holding) begin
@@ -735,7 +781,7 @@ module shp_grade_tb;
     logic running;
     logic idle;
     running = dut.fab_rst_sync_n;
-    idle    = !dut.u_cfg_cdc.config_request_q && config_core_idle();
+    idle    = config_quiet();
 
     if (running !== fab_sync2) begin
       fail("the fabric logic does not follow fab_rst_n by two edges");
@@ -752,10 +798,20 @@ module shp_grade_tb;
     if (!running && fab_logic_previous) begin
       fab_resets_seen = fab_resets_seen + 1;
       fab_cover_config[{dut.u_cfg_cdc.config_request_q, dut.u_cfg_cdc.config_ack_fab}]++;
-      fab_cover_status[{dut.u_cfg_cdc.status_request_fab, dut.u_cfg_cdc.status_ack_q}]++;
     end
-    if (running && !fab_logic_previous && fab_resets_seen != 0 && !fab_idle_previous) begin
-      fail("the configuration handshake was still busy at the core end when the fabric logic left reset");
+    // The status acknowledge is held from the first edge that samples the pin,
+    // so its state is counted as it was before that edge
+    if (!fab_rst_n && fab_pin_previous) begin
+      fab_cover_status[fab_status_previous]++;
+    end
+    fab_pin_previous    = fab_rst_n;
+    fab_status_previous = {dut.u_cfg_cdc.status_request_fab, dut.u_cfg_cdc.status_ack_q};
+    if (running && !fab_logic_previous && fab_resets_seen != 0) begin
+      fab_exit_time        = next_fab_edge();
+      status_fresh_pending = 1'b1;
+      if (!fab_idle_previous) begin
+        fail("the configuration handshake was still busy at the core end when the fabric logic left reset");
+      end
     end
     fab_idle_previous  = idle;
     fab_logic_previous = running;
@@ -766,33 +822,41 @@ module shp_grade_tb;
   // --------------------------------------------------------------------------
 
   // With +slow_sync=1 every change reaches the first flop of a handshake
-  // synchronizer one edge late, and so does the start of a core reset, as a
-  // metastable first flop can make them in silicon. The simulation then meets
-  // the case for which the minimum reset lengths are derived. The flop is
-  // held by a force set 2 ps before the edge and released before the next.
-  // The fabric reset synchronizer is left as it is, because the bus master
-  // keeps its own model of it.
+  // synchronizer one edge late, as a metastable first flop can make it in
+  // silicon, and the core reset pin falls one cycle late, which the logic
+  // sees in the same way. The simulation then meets the case for which the
+  // minimum reset lengths are derived. The flop is held by a force set 2 ps
+  // before the edge. The force is carried past the next edge, so that the
+  // second flop takes the held value there, and is then set to the value
+  // that the first flop took at that edge and released, since the simulator
+  // can show a released flop's own value at once. The fabric reset
+  // synchronizer is left as it is, because the bus master keeps its own
+  // model of it.
 `define SHP_SLOW_SYNC(CLOCK, PERIOD, FIRST, SOURCE, FALL_ONLY, HELD, VALUE) \
   initial begin \
     @(posedge CLOCK); \
     forever begin \
       #(PERIOD - 0.002); \
-      if (HELD) begin \
-        release FIRST; \
-        HELD = 1'b0; \
-      end else if (slow_sync && SOURCE !== FIRST && (!FALL_ONLY || !SOURCE)) begin \
+      if (slow_sync && SOURCE !== FIRST && (!FALL_ONLY || !SOURCE)) begin \
         VALUE = FIRST; \
         force FIRST = VALUE; \
         HELD = 1'b1; \
+        @(posedge CLOCK); \
+        @(posedge CLOCK); \
+        VALUE = SOURCE; \
+        #0.001; \
+        force FIRST = VALUE; \
+        release FIRST; \
+        HELD = 1'b0; \
+      end else begin \
+        @(posedge CLOCK); \
       end \
-      @(posedge CLOCK); \
     end \
   end
 
   logic [5:0] sync_held  = '0;
   logic [5:0] sync_value = '0;
 
-  `SHP_SLOW_SYNC(core_clk, core_ns, dut.u_core_reset_sync.stage1_q, core_rst_n, 1'b1, sync_held[0], sync_value[0])
   `SHP_SLOW_SYNC(core_clk, core_ns, dut.u_fab_reset_core_sync.stage1_q, dut.fab_rst_sync_n, 1'b0, sync_held[1], sync_value[1])
   `SHP_SLOW_SYNC(core_clk, core_ns, dut.u_cfg_cdc.u_config_request_sync.stage1_q, dut.u_cfg_cdc.config_request_q, 1'b0,
                  sync_held[2], sync_value[2])
@@ -829,19 +893,16 @@ module shp_grade_tb;
   // Reset synchronizer of the design, as seen from outside
   logic core_sync1 = 1'b0;
   logic core_sync2 = 1'b0;
-  logic core_sync_held = 1'b0;
 
   always @(posedge core_clk) begin
-    if (slow_sync && !core_sync_held && core_sync1 && !core_rst_n) begin
-      core_sync_held <= 1'b1;
-    end else begin
-      core_sync_held <= 1'b0;
-      core_sync1     <= core_rst_n;
-    end
+    core_sync1 <= core_rst_n;
     core_sync2 <= core_sync1;
   end
 
   // Controls of the test program
+  // With +slow_sync=1 the pin falls one cycle late, which the logic sees as
+  // the first synchronizer flop missing the fall
+  logic        core_fall_late     = 1'b0;
   int unsigned core_reset_request = 0;
   int unsigned core_reset_left    = 20;
   logic        loop_mode          = 1'b0;
@@ -1246,8 +1307,13 @@ module shp_grade_tb;
       if (core_rst_n && core_resets_seen != 0) begin
         core_cover_phase[fab_fifth($realtime)]++;
       end
-      core_rst_n      <= 1'b0;
-      core_reset_left  = core_reset_left - 1;
+      if (slow_sync && core_rst_n && !core_fall_late) begin
+        core_fall_late = 1'b1;
+      end else begin
+        core_rst_n     <= 1'b0;
+        core_fall_late  = 1'b0;
+      end
+      core_reset_left = core_reset_left - 1;
     end else begin
       core_rst_n <= 1'b1;
     end
@@ -1913,6 +1979,8 @@ module shp_grade_tb;
     $display("checked %0d groups (%0d with one allowed configuration), %0d shaped beats, %0d user beats, %0d register reads; %0d groups dropped by resets",
              groups_checked, strict_checked, beats_checked, user_beats_checked, reads_checked, groups_dropped);
     $display("read port after a core reset: %0d segment starts, %0d stray beats", read_first_openings, read_first_discards);
+    $display("first copies after a reset of the receiving side: %0d configuration, %0d status, each taken after the reset",
+             config_fresh_count, status_fresh_count);
     $display("GRADE PASS");
     verdict = 1'b1;
     $finish;
