@@ -76,10 +76,17 @@ reason = "every transfer completes with OKAY; the slave has no error response"
 
 [[crossing]]
 scheme = "other"
-from   = ["fab_rst_n"]
+from   = ["fab_rst_n", "core_rst_n"]
 to     = ["u_ahb_regs.active_q", "u_ahb_regs.hreadyout_q"]
 modes  = ["func"]
-reason = "the raw reset clears the AHB transfer flag and stall while the master is in reset; it is released while the bus is idle, when D equals Q, so no flop changes on the asynchronous edge"
+reason = "with both reset pins low, as at power-up, the raw resets clear the AHB transfer flag and stall; the master keeps the bus idle then, so D equals Q when either pin is released. The fabric pin also stalls a data phase two edges ahead of the synchronized reset; a late sample adds or drops a wait state that the synchronized reset gives as well"
+
+[[crossing]]
+scheme = "other"
+from   = ["fab_rst_n"]
+to     = ["u_cfg_cdc.status_ack_q"]
+modes  = ["func"]
+reason = "the fabric pin sets the status acknowledge at the first edge that samples it low, ahead of the synchronized reset that holds it until the logic leaves reset; the pin rises while the synchronized reset still holds the flop, so only the set can meet the edge, and a late set is the synchronized reset's timing by one edge"
 
 [[crossing]]
 scheme = "reset"
