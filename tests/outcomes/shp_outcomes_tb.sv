@@ -914,6 +914,8 @@ module shp_outcomes_tb #(
   // Edges are counted from an origin. fab_rst_n falls between edges 12 and
   // 13 and stays low for length cycles. A second pulse of the minimum length
   // follows again_cycles after the release.
+  int release_checks = 0;
+
   task automatic case1_scenario(input int kind, input int length, input int address_edge, input int again_cycles = 0,
                                 input logic [11:0] read_addr = ADDR_TARGET);
     longint      origin;
@@ -925,6 +927,8 @@ module shp_outcomes_tb #(
     int unsigned first_id;
     int unsigned final_id;
     logic        meets;
+    int          waits_seen;
+    int          waits_expected;
 
     scenario  = $sformatf("%s, fab_rst_n low %0d cycles, address edge %0d%s, ", kind_names[kind], length, address_edge,
                           (again_cycles != 0) ? $sformatf(", again %0d cycles after the release", again_cycles) : "");
@@ -964,6 +968,18 @@ module shp_outcomes_tb #(
     value = own_rdata[final_id % 1024];
     case1_runs[kind] = case1_runs[kind] + 1;
 
+    // Address phases at the first three edges after the pin rises have two,
+    // one and no wait states
+    if (kind == KIND_WRITE && origin + address_edge > release_edge && origin + address_edge <= leave_edge) begin
+      waits_seen     = int'(own_done_edge[first_id % 1024] - own_addr_edge[first_id % 1024]) - 1;
+      waits_expected = int'(leave_edge - (origin + address_edge));
+      release_checks = release_checks + 1;
+      if (waits_seen != waits_expected) begin
+        fail($sformatf("a write at edge %0d after fab_rst_n rose had %0d wait states, expected %0d",
+                       origin + address_edge - release_edge, waits_seen, waits_expected));
+      end
+    end
+
     // A write that met the reset lands once the file is out of it
     meets = address_edge >= 13;
     if (kind == KIND_AGAIN) begin
@@ -1001,6 +1017,8 @@ module shp_outcomes_tb #(
              waits_worst, late_completions);
     $display("case 1: with a second pulse, %0d writes completed between the pulses and %0d transfers waited past a second fall of fab_rst_n",
              case1_between, refall_completions);
+    $display("case 1: %0d writes at the first three edges after fab_rst_n rose, with two, one and no wait states",
+             release_checks);
   endtask
 
   // --------------------------------------------------------------------------
