@@ -135,8 +135,9 @@ commit given with it; an entry marked planned has not run yet.
      - moderate
      - The status holding register does not load while the core is in
        reset. The minimum core reset is longer than the fabric's
-       synchronizer and capture delay, so the handshake is idle when the
-       core leaves reset.
+       synchronizer and capture delay, so no request is on its way when the
+       core leaves reset, and the acknowledge is low or held at 1 by a
+       fabric reset.
      - ``+test=reset_min`` with the reset swept across every cycle of the
        status transfer (passed)
 
@@ -146,9 +147,11 @@ commit given with it; an entry marked planned has not run yet.
        or unknown in reset and a phantom write with random address and data
        follows it.
      - serious
-     - The raw ``fab_rst_n`` clears the transfer flag and sets the stall flop
-       to ready while the master is held in reset. It is released while the
-       bus is idle, so neither flop changes at that edge.
+     - While both reset pins are low, as at power-up, the raw resets clear
+       the transfer flag and set the stall flop to ready. The master keeps
+       the bus idle then, so neither flop changes when a pin is released. A
+       fabric reset alone leaves both to the transfer that meets it, which
+       waits.
      - four-state reset simulation (``tests/reset``), bench from random
        starts (passed); gate-level simulation in sign-off (passed, run r2)
    * - Each branch-cost bit feeds 8 candidate adders and 8 sign computations
@@ -190,6 +193,31 @@ commit given with it; an entry marked planned has not run yet.
        copy.
      - ``tests/grade`` with late synchronizers, seeds 1, 4, 5, 10, 13 and 21,
        with the fix (passed at 4d00efa)
+   * - An AHB transfer is presented while ``fab_rst_n`` is low, or reaches
+       the slave then while another slave held ``hready`` low. The raw reset
+       clears its transfer flag, so the data phase ends at once with OKAY
+       while the register file is in reset, and the write is lost.
+     - serious
+     - The address phase is captured in reset. The data phase is stalled
+       while the register file is in reset or the fabric pin, which leads
+       the synchronized reset by two edges, is low, so it ends only at an
+       edge at which the file is out of reset, also when the reset comes
+       again while it waits.
+     - ``tests/outcomes``, case 1, every address edge of the pulse at both
+       grades (passed)
+   * - A core reset holds the configuration acknowledge at 0, so the fabric's
+       request stays up through the reset with its holding register frozen,
+       and the core loads that copy at its first edge after the reset. An
+       ``ENABLE`` written 0 during a long core reset is undone, and a group
+       is accepted. A fabric reset does the same to the status copy, and a
+       counter read after it returns a copy from before the reset.
+     - serious
+     - Each receiving side holds its acknowledge at 1 while its logic is in
+       reset, the fabric's also from the first edge that samples its pin
+       low. The sender drops the request that it raised before or early in
+       the reset, and the first copy after the reset is taken after it.
+     - ``tests/outcomes``, cases 2a and 2b, and the first-copy checks of
+       ``tests/grade`` with late synchronizers (passed)
 
 2. Checks that needed no change
 ===============================

@@ -412,12 +412,12 @@ Both resets are active low and asynchronous at the pins, and each is
 synchronized inside the block in its own domain. The clocks must run during
 reset. The minimum lengths are given in the following table.
 
-===============  ==========================  ==============================================
-Reset            Minimum low time            Logic of the domain
-===============  ==========================  ==============================================
-``core_rst_n``   16 ``core_clk`` cycles      enters reset at the third rising edge after the pin falls, and leaves it at the third after it rises. Each edge can be one later if the pin changes within the synchronizer's setup time
-``fab_rst_n``    4 ``fab_clk`` cycles        as for ``core_rst_n``, on ``fab_clk``
-===============  ==========================  ==============================================
+===============  =============================================================  ==============================================
+Reset            Minimum low time                                               Logic of the domain
+===============  =============================================================  ==============================================
+``core_rst_n``   16 ns: 16 ``core_clk`` cycles at 1,000 ps, 17 at 909 ps        enters reset at the third rising edge after the pin falls, and leaves it at the third after it rises. Each edge can be one later if the pin changes within the synchronizer's setup time
+``fab_rst_n``    4 ``fab_clk`` cycles                                           as for ``core_rst_n``, on ``fab_clk``
+===============  =============================================================  ==============================================
 
 The resets need no order, and either can be applied alone. The outcome of each
 is given in the following table, in full in *shp_top Interface*, section 8.
@@ -426,8 +426,8 @@ is given in the following table, in full in *shp_top Interface*, section 8.
 Reset                  Outcome
 =====================  ===========================================================================================
 ``core_rst_n`` alone   groups in flight are dropped, ``wr_ready``, ``shp_valid`` and ``usr_valid`` go to 0 and the counters clear. The configuration is reloaded from the fabric registers with no AHB write, and the next beat accepted is beat 0 of a group
-``fab_rst_n`` alone    the registers return to their reset values and ``CTRL.ENABLE`` is 0. The core finishes the group being filled, then holds ``wr_ready`` at 0 until ``ENABLE`` is written again. The AHB master must keep the bus idle while the reset is low
-both                   both outcomes apply, and ``wr_ready`` stays 0 until ``ENABLE`` is written
+``fab_rst_n`` alone    the registers return to their reset values and ``CTRL.ENABLE`` is 0. The core finishes the group being filled, then holds ``wr_ready`` at 0 until ``ENABLE`` is written again. A transfer presented while the reset is low waits until the register file has left reset
+both                   both outcomes apply, as *shp_top Interface*, section 8.2, gives in full. The AHB master must keep the bus idle while both pins are low
 =====================  ===========================================================================================
 
 7. Scan

@@ -132,6 +132,10 @@ A write beat is accepted at a rising edge of ``core_clk`` where ``wr_valid``
 and ``wr_ready`` are both 1. Beats are counted 0 to 255 in each group, and
 ``wr_zone`` is sampled with beat 0 only.
 
+A cycle is named by the rising edge of its clock that ends it: an input in
+cycle T is sampled at that edge, and an output in cycle T is on the port just
+before it.
+
 ``wr_ready`` changes only between groups, that is when the next beat accepted
 would be beat 0. It is then 1 exactly when the core logic is out of reset and
 the shadow of ``CTRL.ENABLE`` is 1. Once beat 0 is accepted, ``wr_ready`` stays
@@ -259,6 +263,8 @@ ERRORS          a group with a write gap (once per group), and each read-side er
 
 The fabric registers hold a copy of all four counters taken at one
 ``core_clk`` edge. A read returns a copy at most 32 ``fab_clk`` cycles old.
+The first copy after a reset of either domain is taken after that reset has
+ended.
 
 7.3 When a configuration write takes effect
 -------------------------------------------
@@ -266,7 +272,8 @@ The fabric registers hold a copy of all four counters taken at one
 The fabric registers are the master copy, and a continuous handshake copies
 them to a core shadow. A configuration write is in the shadow at most 16
 ``fab_clk`` cycles plus 16 ``core_clk`` cycles after its data phase completes.
-Each copy is the master copy as it stood at one ``fab_clk`` edge.
+Each copy is the master copy as it stood at one ``fab_clk`` edge, and the first
+copy after a reset of either domain is taken after that reset has ended.
 
 The shadow of ``ENABLE`` is looked at only between groups. A group takes the
 cost table of its zone and ``LANE_EN`` from the shadow in cycle T + 258, where T
@@ -294,11 +301,13 @@ Reset            Grade                   Minimum low time             Time
 ``fab_rst_n``    both                    4 ``fab_clk`` cycles         10 ns
 ===============  ======================  ===========================  ============
 
-A ``core_rst_n`` pulse of 16 ns meets both grades. The logic of a domain
-enters reset at the third rising edge of its clock after its reset port falls,
-and leaves reset at the third rising edge after the port rises. Each edge can be one later if the port changes within the setup time of
-the synchronizer. The derivation of the minimum lengths is in *shp_top
-Specification*, section 8.
+A ``core_rst_n`` pulse of 16 ns meets both grades. The logic of a domain enters
+reset at the third rising edge of its clock after its reset port falls, and
+leaves reset at the third rising edge after the port rises. Each edge can be
+one later if the port changes within the setup time of the synchronizer. A
+reset can be asserted again as soon as it is released, and each pulse of at
+least the minimum length has the outcomes of 8.2. The derivation of the minimum
+lengths is in *shp_top Specification*, section 8.
 
 8.2 Outcomes
 ------------
@@ -315,11 +324,11 @@ core reset, outputs      ``shp_valid`` and ``usr_valid`` are 0 from the cycle in
 core reset, read port    beats offered while the core logic is in reset are ignored and not counted. After the reset the read side waits
 core reset, first read   a beat with ``cor_first`` = 1 opens a segment and leaves on ``usr_data`` 4 cycles later. A beat with ``cor_first`` = 0 is discarded and counted in ``ERRORS``
 core reset, registers    the counters clear. Until the first status copy after the reset, reads return the last copy taken before it. The AHB slave keeps working, and no AHB write is needed to restore the configuration
-fabric reset, AHB        the master keeps the bus idle while ``fab_rst_n`` is low. ``hreadyout`` is then 1 and ``hresp`` 0. A transfer presented all the same waits in its data phase until the register file has left reset. Every register returns to its reset value, and the counter copies read 0 until the next status copy
-fabric reset, first AHB  a transfer whose address phase falls in the two ``fab_clk`` cycles before the register file leaves reset is captured. Its data phase has wait states until the register file has left reset, at most two, and then completes, so no write is lost. The exact number of wait states is free
-fabric reset, core       the core's shadow ``ENABLE`` clears, so the core accepts the rest of the group being filled and then holds ``wr_ready`` at 0. Groups in flight complete with the table and lane enables that they took. The counters are not cleared
+fabric reset, AHB        the master keeps the bus idle while ``fab_rst_n`` is low. ``hreadyout`` is then 1 and ``hresp`` 0. A transfer presented all the same waits in its data phase until the register file has left reset, and its data phase ends only at an edge at which the file is out of reset, also when ``fab_rst_n`` falls again while it waits. Every register returns to its reset value, and the counter copies read 0 until the next status copy
+fabric reset, first AHB  a transfer whose address phase is sampled at the first or second ``fab_clk`` edge after ``fab_rst_n`` rises is captured. Its data phase has two or one wait states, one more if the synchronizer resolves late, until the register file has left reset, and then completes, so no write is lost. One sampled at the third edge has none
+fabric reset, core       the core's shadow ``ENABLE`` clears, so the core accepts the rest of the group being filled and then holds ``wr_ready`` at 0. No beat 0 is accepted later than three ``core_clk`` cycles after the fabric logic has entered reset. Groups in flight complete with the table and lane enables that they took. The counters are not cleared
 after a fabric reset     ``ENABLE`` is 0 until it is written again. A group that takes its configuration after the shadow has been reloaded uses the reset values (tables 0, every lane enabled)
-both resets together     every outcome above applies. Once the synchronized fabric reset has reached the core, a few ``core_clk`` cycles after ``fab_rst_n`` falls, no new group is accepted until ``ENABLE`` is written, whenever the core reset ends. A core reset that ends while the fabric reset is still on its way into the core can load the last configuration copy from before the fabric reset, with ``ENABLE`` at 1, and the core can then accept beat 0 of one group in the two or three cycles before the shadow enable clears. A group accepted in those cycles completes normally, and ``wr_ready`` is 0 after its beat 255 until ``ENABLE`` is written
+both resets together     every outcome above applies. No configuration copy taken before the core reset ends is loaded after it, so from three ``core_clk`` cycles after the fabric logic has entered reset, as in the row "fabric reset, core", no beat 0 is accepted until ``ENABLE`` is written, whenever the core reset ends. While both reset pins are low, as at power-up, the AHB slave clears its transfer state, so a transfer presented all the same completes at once and has no effect
 =======================  ========================================================================================================
 
 9. Requests that meet

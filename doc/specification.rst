@@ -368,19 +368,27 @@ the wire across the die, and the user-data port register at the west edge.
 =====================
 
 The AHB-Lite slave on ``fab_clk`` holds the master copy of the configuration,
-which is the four cost tables, ``ENABLE`` and the lane-enable mask. A four-phase
-request and acknowledge handshake with two-stage ``shp_sync`` synchronizers
-copies the whole set into the core shadow, and the copy repeats continuously.
-The fabric holding register (``u_cfg_cdc.config_holding_q``) has no reset. It
-is loaded from the master copy only while ``fab_rst_n`` is high and the
-handshake is idle, with the request and the synchronized acknowledge both 0,
-in the same way as the status holding register below loads only out of core
-reset. The data is therefore stable while the request is high. The reset term
-is needed because a fabric reset forces the request low. Without it the
-register would reload during the fabric reset while a core leaving its own
-reset, with its request synchronizer one edge late, could still capture it. A
-configuration write is in the core shadow at most 16 ``fab_clk`` cycles plus
-16 ``core_clk`` cycles after its data phase completes.
+which is the four cost tables, ``ENABLE`` and the lane-enable mask. It captures
+an address phase in and out of reset and stalls the data phase while the
+register file is in reset or ``fab_rst_n`` is low. The pin leads the
+synchronized reset by two edges, so a data phase ends only at an edge at which
+the file is out of reset. While both reset pins are low, as at power-up, the
+pins clear the transfer flag and the stall, which could otherwise hold each
+other from a random start when ``hready`` is taken from ``hreadyout``. A four-
+phase request and acknowledge handshake with two-stage ``shp_sync``
+synchronizers copies the whole set into the core shadow, and the copy repeats
+continuously. The fabric holding register (``u_cfg_cdc.config_holding_q``) has
+no reset. It is loaded from the master copy only while ``fab_rst_n`` is high
+and the handshake is idle, with the request and the synchronized acknowledge
+both 0, in the same way as the status holding register below loads only out of
+core reset. The data is therefore stable while the request is high. The reset
+term is needed because a fabric reset forces the request low while the core can
+still be about to capture a request raised just before the reset. The core
+holds its acknowledge at 1 while its logic is in reset, so the fabric drops a
+request raised before or early in a core reset, and the core takes no copy
+until the fabric has seen the acknowledge fall and loaded a new one. A
+configuration write is in the core shadow at most 16 ``fab_clk`` cycles plus 16
+``core_clk`` cycles after its data phase completes.
 
 A search takes the cost table of its group's zone and the lane enables from the
 shadow in cycle T + 258 and keeps them for the group and its traceback. The
@@ -395,7 +403,12 @@ protocol errors) live on ``core_clk``. A second handshake copies them to the
 fabric registers continuously. The core holding register has no reset and is
 loaded from the counters only while the request and the acknowledge are both 0
 and the core is out of reset, so a core reset cannot change it while the fabric
-captures it. A read returns a copy at most 32 ``fab_clk`` cycles old.
+captures it. The fabric holds the status acknowledge at 1 from the first
+``fab_clk`` edge that samples ``fab_rst_n`` low until its logic leaves reset,
+so a copy that the core took before or early in a fabric reset is not
+captured after it. A read returns a copy at most 32 ``fab_clk`` cycles old, and
+the first copy of either handshake after a reset of either domain is taken
+after that reset has ended.
 
 7. Clocks
 =========
@@ -445,7 +458,8 @@ hold at both grades. Each SRAM clock is gated with the SRAM's chip enable.
 
 ``core_rst_n`` and ``fab_rst_n`` are active low and asynchronous at the ports.
 Each passes through a ``shp_reset_sync`` of two plain flops in its own domain,
-and every control flop behind it has a synchronous reset. Datapath registers
+and every control flop behind it has a synchronous reset. The AHB transfer flag
+and stall and the status acknowledge also take the raw pins (section 6). Datapath registers
 whose contents are qualified by a valid flop (the fill, search and traceback
 data words, the corrected-beat register) have no reset, because a reset valid
 already keeps their contents from the ports. With ``scan_mode`` = 1 the
@@ -479,9 +493,10 @@ gate enable and passes the gate's latch in the low phase before that edge. The
 minimum lengths still allow one more cycle for the latch. Every pipeline stage
 carries its own valid flop, so the same edges clear every pipeline. The SRAM
 contents are not cleared, and no word is read before it is written
-again. The status handshake must be idle at both ends when the core leaves
-reset, so that the holding register cannot load while the fabric still captures
-it. The core's request falls in the first reset cycle. The fabric sees the low
+again. When the core leaves reset, no status request may be on its way to the
+fabric, and the acknowledge must be low or held at 1 by a fabric reset, so that
+the holding register cannot load while the fabric still captures it. The
+core's request falls in the first reset cycle. The fabric sees the low
 request within three ``fab_clk`` edges (7.5 ns) and drops its acknowledge at the
 next edge (10 ns). The core sees the low acknowledge within three ``core_clk``
 edges more. The fabric's part is fixed in ns, so it takes more core cycles at
@@ -502,6 +517,15 @@ spare                                                1 cycle      1 cycle
 At 909 ps a 16-cycle pulse would give exactly the 15 cycles needed, with none
 to spare, so the minimum at that grade is 17 cycles.
 
+The configuration acknowledge is held at 1 from the first reset edge. The
+fabric sees it within three ``fab_clk`` edges (7.5 ns) and raises no request
+after that, and a request that it raised before reaches the core within three
+``core_clk`` edges more (10.5 ns at 1,000 ps, 10.2 ns at 909 ps). The logic
+reset of the minimum pulse lasts 15 ns at 1,000 ps and 14.5 ns at 909 ps, so
+such a request arrives while the acknowledge is still held, and is
+acknowledged without a load. The first configuration copy after the reset is
+therefore taken after it.
+
 The fabric reset must clear the register file, both handshakes at the fabric
 end, and the core's shadow enable. A 4-cycle pulse holds the fabric logic in
 reset for at least 3 ``fab_clk`` cycles (7.5 ns), which clears gated and
@@ -510,10 +534,18 @@ more ``shp_sync``, and a 7.5 ns pulse spans at least seven ``core_clk`` edges
 at 1,000 ps and eight at 909 ps, so the core always sees it. The fabric's
 request falls in the first reset cycle, and the core sees it and drops its
 acknowledge within four ``core_clk`` edges (4 ns at 1,000 ps, 3.6 ns at
-909 ps), so the configuration handshake is idle at both ends before the fabric
-leaves reset. The status handshake sets no bound, because the core
-changes its holding register only while its own request is low, and the fabric
-captures it only after it sees that request rise.
+909 ps), so no configuration request is on its way when the fabric leaves
+reset, and the core's acknowledge is low or held at 1 by a core reset.
+
+The status acknowledge is set at the first ``fab_clk`` edge after ``fab_rst_n``
+falls, or at the second if that flop resolves late, and is held until the
+logic leaves reset. The core sees it within three ``core_clk`` edges (3 ns),
+before the fourth edge after the pin falls. A request that the core raised
+before then is sampled by the fabric's synchronizer at that edge or the fifth
+and is at its output after the sixth at the latest. The logic of a 4-cycle
+pulse leaves reset at the seventh edge or later, so that request meets the
+held acknowledge and is not captured, and the first status copy after the
+reset is taken after it.
 
 8.3 Reset of one domain
 -----------------------
