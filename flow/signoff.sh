@@ -58,6 +58,7 @@ run east_window       env ODB="$odb" SPEF="$spef" OUT="$own/east_window.txt" COU
 run scan_flush        scripts/scan_flush.sh "$odb" "$build_dir/scan_chains.txt"
 run reset_x           bash tests/reset/run.sh
 run grade             bash tests/grade/run.sh
+run outcomes          bash tests/outcomes/run.sh
 
 # ----------------------------------------------------------------------------
 # Hand-off views
