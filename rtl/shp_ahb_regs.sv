@@ -7,8 +7,8 @@ module shp_ahb_regs #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   core_rst_n,
   input  logic                   fab_pin_rst_n,
-  input  logic                   core_pin_rst_n,
 
   // AHB-Lite slave
   input  logic                   hsel,
@@ -66,13 +66,14 @@ module shp_ahb_regs #(
   assign unused_htrans = htrans[0];
 
   // From a random power-up state the transfer flag and the stall could hold
-  // each other when hready is taken from hreadyout. While both reset pins are
-  // low, as at power-up, the raw resets clear them; the master keeps the bus
-  // idle then, so neither flop changes when either pin is released. A fabric
-  // reset alone leaves them to the logic below.
+  // each other when hready is taken from hreadyout. Both are cleared while
+  // fab_rst_n is low and the core logic is in reset, as at power-up. The
+  // master keeps the bus idle then, so neither flop changes when the pin is
+  // released. A fabric reset alone leaves them to the transfer that meets it,
+  // which waits.
   logic power_up_clear;
 
-  assign power_up_clear = ~fab_pin_rst_n & ~core_pin_rst_n;
+  assign power_up_clear = ~fab_pin_rst_n & ~core_rst_n;
 
   always_ff @(posedge clk) begin
     if (power_up_clear) begin

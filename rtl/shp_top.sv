@@ -68,6 +68,7 @@ module shp_top #(
   logic core_rst_sync_n;
   logic fab_rst_sync_n;
   logic fab_rst_core_n;
+  logic core_rst_fab_n;
   logic core_reset;
 
   shp_reset_sync u_core_reset_sync (
@@ -91,6 +92,13 @@ module shp_top #(
     .q   (fab_rst_core_n)
   );
 
+  // core reset seen by the AHB slave
+  shp_sync u_core_reset_fab_sync (
+    .clk (fab_clk),
+    .d   (core_rst_sync_n),
+    .q   (core_rst_fab_n)
+  );
+
   assign core_reset = ~core_rst_sync_n;
 
   // --------------------------------------------------------------------------
@@ -109,8 +117,8 @@ module shp_top #(
   ) u_ahb_regs (
     .clk            (fab_clk),
     .rst_n          (fab_rst_sync_n),
+    .core_rst_n     (core_rst_fab_n),
     .fab_pin_rst_n  (fab_rst_n),
-    .core_pin_rst_n (core_rst_n),
     .hsel           (hsel),
     .haddr          (haddr),
     .htrans         (htrans),

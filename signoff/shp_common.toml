@@ -76,10 +76,10 @@ reason = "every transfer completes with OKAY; the slave has no error response"
 
 [[crossing]]
 scheme = "other"
-from   = ["fab_rst_n", "core_rst_n"]
+from   = ["fab_rst_n"]
 to     = ["u_ahb_regs.active_q", "u_ahb_regs.hreadyout_q"]
 modes  = ["func"]
-reason = "with both reset pins low, as at power-up, the raw resets clear the AHB transfer flag and stall; the master keeps the bus idle then, so D equals Q when either pin is released. The fabric pin also stalls a data phase two edges ahead of the synchronized reset; a late sample adds or drops a wait state that the synchronized reset gives as well"
+reason = "the raw fabric reset clears the AHB transfer flag and stall while the core logic is in reset too, as at power-up; the master keeps the bus idle then, so D equals Q when the pin is released. It also stalls a data phase two edges ahead of the synchronized reset, and a late sample adds or drops a wait state that the synchronized reset gives as well"
 
 [[crossing]]
 scheme = "other"
@@ -93,6 +93,11 @@ scheme = "reset"
 from   = ["core_rst_n", "fab_rst_n"]
 modes  = ["func"]
 reason = "reset ports, asynchronous at the pins, each through a two-stage reset synchronizer in its own domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset_sync.stage2_q"]
+reason = "the core's synchronized reset enters the fabric through its own two-stage synchronizer and clears the AHB transfer flag and stall at power-up"
 
 [[crossing]]
 scheme = "reset"
