@@ -147,11 +147,12 @@ commit given with it; an entry marked planned has not run yet.
        or unknown in reset and a phantom write with random address and data
        follows it.
      - serious
-     - While both reset pins are low, as at power-up, the raw resets clear
-       the transfer flag and set the stall flop to ready. The master keeps
-       the bus idle then, so neither flop changes when a pin is released. A
-       fabric reset alone leaves both to the transfer that meets it, which
-       waits.
+     - While ``fab_rst_n`` is low and the core logic is in reset, as at
+       power-up, the transfer flag is cleared and the stall flop set to
+       ready. The core's reset reaches the fabric through a synchronizer of
+       its own. The master keeps the bus idle then, so neither flop changes
+       when the pin is released. A fabric reset alone leaves both to the
+       transfer that meets it, which waits.
      - four-state reset simulation (``tests/reset``), bench from random
        starts (passed); gate-level simulation in sign-off (passed, run r2)
    * - Each branch-cost bit feeds 8 candidate adders and 8 sign computations

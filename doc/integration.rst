@@ -419,15 +419,17 @@ Reset            Minimum low time                                               
 ``fab_rst_n``    4 ``fab_clk`` cycles                                           as for ``core_rst_n``, on ``fab_clk``
 ===============  =============================================================  ==============================================
 
-The resets need no order, and either can be applied alone. The outcome of each
-is given in the following table, in full in *shp_top Interface*, section 8.
+The resets need no order, and either can be applied alone. At power-up,
+``fab_rst_n`` must stay low until at least 16 ns after ``core_rst_n`` has
+fallen, so that the AHB slave is cleared. The outcome of each reset is given
+in the following table, in full in *shp_top Interface*, section 8.
 
 =====================  ===========================================================================================
 Reset                  Outcome
 =====================  ===========================================================================================
 ``core_rst_n`` alone   groups in flight are dropped, ``wr_ready``, ``shp_valid`` and ``usr_valid`` go to 0 and the counters clear. The configuration is reloaded from the fabric registers with no AHB write, and the next beat accepted is beat 0 of a group
 ``fab_rst_n`` alone    the registers return to their reset values and ``CTRL.ENABLE`` is 0. The core finishes the group being filled, then holds ``wr_ready`` at 0 until ``ENABLE`` is written again. A transfer presented while the reset is low waits until the register file has left reset
-both                   both outcomes apply, as *shp_top Interface*, section 8.2, gives in full. The AHB master must keep the bus idle while both pins are low
+both                   both outcomes apply, as *shp_top Interface*, section 8.2, gives in full. The AHB master must keep the bus idle while ``fab_rst_n`` is low and the core is in reset
 =====================  ===========================================================================================
 
 7. Scan
@@ -751,7 +753,11 @@ command counted 88 nets with changed wires, setup stayed at +26.2 ps and hold
 at FF went from +8.8 ps to +8.9 ps (trial t3). ``frozen``, ``equiv``, ``rtl``
 and every layout and timing check passed. ``make eco-trial`` repeated it
 byte for byte on the database of the release run r11 (trial t4), with
-the stage taking 20 minutes and the whole trial 40. The route of the touched nets can
+the stage taking 20 minutes and the whole trial 40. The change and the trial
+scripts were then written again for the netlist of release 1.3, and their
+route on that layout stopped at 65 violations (trial t6). They stay in
+``tests/eco`` for the layouts that they were written for and run at commit
+90b8bb1 (``make eco-trial`` there), and no later layout was tried. The route of the touched nets can
 stop on a pin that the change does not touch (DRT-1231). The change script
 then takes that pin off its net and puts it back, so that the net is routed
 again, as the trial's script does for one scan-enable pin. A full route of

@@ -306,8 +306,10 @@ reset at the third rising edge of its clock after its reset port falls, and
 leaves reset at the third rising edge after the port rises. Each edge can be
 one later if the port changes within the setup time of the synchronizer. A
 reset can be asserted again as soon as it is released, and each pulse of at
-least the minimum length has the outcomes of 8.2. The derivation of the minimum
-lengths is in *shp_top Specification*, section 8.
+least the minimum length has the outcomes of 8.2. At power-up, ``fab_rst_n``
+must stay low until at least 16 ns after ``core_rst_n`` has fallen, so that the
+AHB slave starts from a cleared state (8.2, row "both resets together"). The
+derivation of the minimum lengths is in *shp_top Specification*, section 8.
 
 8.2 Outcomes
 ------------
@@ -328,7 +330,7 @@ fabric reset, AHB        the master keeps the bus idle while ``fab_rst_n`` is lo
 fabric reset, first AHB  a transfer whose address phase is sampled at the first or second ``fab_clk`` edge after ``fab_rst_n`` rises is captured. Its data phase has two or one wait states, one more if the synchronizer resolves late, until the register file has left reset, and then completes, so no write is lost. One sampled at the third edge has none
 fabric reset, core       the core's shadow ``ENABLE`` clears, so the core accepts the rest of the group being filled and then holds ``wr_ready`` at 0. No beat 0 is accepted later than three ``core_clk`` cycles after the fabric logic has entered reset. Groups in flight complete with the table and lane enables that they took. The counters are not cleared
 after a fabric reset     ``ENABLE`` is 0 until it is written again. A group that takes its configuration after the shadow has been reloaded uses the reset values (tables 0, every lane enabled)
-both resets together     every outcome above applies. No configuration copy taken before the core reset ends is loaded after it, so from three ``core_clk`` cycles after the fabric logic has entered reset, as in the row "fabric reset, core", no beat 0 is accepted until ``ENABLE`` is written, whenever the core reset ends. While both reset pins are low, as at power-up, the AHB slave clears its transfer state, so a transfer presented all the same completes at once and has no effect
+both resets together     every outcome above applies. No configuration copy taken before the core reset ends is loaded after it, so from three ``core_clk`` cycles after the fabric logic has entered reset, as in the row "fabric reset, core", no beat 0 is accepted until ``ENABLE`` is written, whenever the core reset ends. While ``fab_rst_n`` is low and the core logic is in reset, as at power-up, the AHB slave clears its transfer state, so a transfer presented all the same completes at once and has no effect
 =======================  ========================================================================================================
 
 9. Requests that meet

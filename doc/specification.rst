@@ -372,10 +372,13 @@ which is the four cost tables, ``ENABLE`` and the lane-enable mask. It captures
 an address phase in and out of reset and stalls the data phase while the
 register file is in reset or ``fab_rst_n`` is low. The pin leads the
 synchronized reset by two edges, so a data phase ends only at an edge at which
-the file is out of reset. While both reset pins are low, as at power-up, the
-pins clear the transfer flag and the stall, which could otherwise hold each
-other from a random start when ``hready`` is taken from ``hreadyout``. A four-
-phase request and acknowledge handshake with two-stage ``shp_sync``
+the file is out of reset. While ``fab_rst_n`` is low and the core logic is in
+reset, as at power-up, the transfer flag and the stall are cleared, since they
+could otherwise hold each other from a random start when ``hready`` is taken
+from ``hreadyout``. The core's synchronized reset reaches the fabric for this
+through a synchronizer of its own (``u_core_reset_fab_sync``).
+
+A four-phase request and acknowledge handshake with two-stage ``shp_sync``
 synchronizers copies the whole set into the core shadow, and the copy repeats
 continuously. The fabric holding register (``u_cfg_cdc.config_holding_q``) has
 no reset. It is loaded from the master copy only while ``fab_rst_n`` is high
@@ -459,7 +462,8 @@ hold at both grades. Each SRAM clock is gated with the SRAM's chip enable.
 ``core_rst_n`` and ``fab_rst_n`` are active low and asynchronous at the ports.
 Each passes through a ``shp_reset_sync`` of two plain flops in its own domain,
 and every control flop behind it has a synchronous reset. The AHB transfer flag
-and stall and the status acknowledge also take the raw pins (section 6). Datapath registers
+and stall and the status acknowledge also take the raw ``fab_rst_n``
+(section 6). Datapath registers
 whose contents are qualified by a valid flop (the fill, search and traceback
 data words, the corrected-beat register) have no reset, because a reset valid
 already keeps their contents from the ports. With ``scan_mode`` = 1 the
@@ -536,6 +540,14 @@ request falls in the first reset cycle, and the core sees it and drops its
 acknowledge within four ``core_clk`` edges (4 ns at 1,000 ps, 3.6 ns at
 909 ps), so no configuration request is on its way when the fabric leaves
 reset, and the core's acknowledge is low or held at 1 by a core reset.
+
+At power-up the AHB transfer flag and stall are cleared at the first
+``fab_clk`` edge at which ``fab_rst_n`` is low and the fabric's copy of the
+core reset shows the core logic in reset. The core logic's synchronized reset
+falls within three ``core_clk`` edges of ``core_rst_n`` and its copy within
+three ``fab_clk`` edges more, so that edge comes at most 13 ns (12.7 ns at
+909 ps) after ``core_rst_n`` falls. *shp_top Interface*, section 8.1, asks
+that ``fab_rst_n`` stay low for 16 ns from then at power-up.
 
 The status acknowledge is set at the first ``fab_clk`` edge after ``fab_rst_n``
 falls, or at the second if that flop resolves late, and is held until the
