@@ -70,7 +70,7 @@ for name in "${names[@]}"; do
   log="$build/$name.log"
   read -r status seconds < "$build/$name.status"
   grep -E '^(outcomes|case 1|case 2a|case 2b|start):' "$log" | grep -v -E '^case 2a: reset|: FAIL ' | sed 's/^/  /'
-  if [ "$status" -eq 0 ] && grep -q '^VERDICT PASS$' "$log" && ! grep -q 'VERDICT FAIL' "$log"; then
+  if [ "$status" -eq 0 ] && grep -q '^BENCH PASS$' "$log" && ! grep -q 'BENCH FAIL' "$log"; then
     passed=$((passed + 1))
     echo "pass  $name ($seconds s)"
   else

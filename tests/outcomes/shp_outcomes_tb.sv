@@ -303,9 +303,9 @@ module shp_outcomes_tb #(
       end
     end
     if (failures_total() == 0) begin
-      $display("VERDICT PASS");
+      $display("BENCH PASS");
     end else begin
-      $display("VERDICT FAIL %0d checks", failures_total());
+      $display("BENCH FAIL %0d checks", failures_total());
     end
     verdict = 1'b1;
     $finish;
@@ -321,7 +321,7 @@ module shp_outcomes_tb #(
   // The locked master ends the run by itself on a protocol fault
   final begin
     if (!verdict) begin
-      $display("VERDICT FAIL the simulation ended without a verdict");
+      $display("BENCH FAIL the simulation ended without a verdict");
     end
   end
 
@@ -1344,6 +1344,10 @@ module shp_outcomes_tb #(
   // Main program
   // --------------------------------------------------------------------------
 
+  longint      power_up_edge;
+  logic [31:0] power_up_value;
+  logic        hreadyout_at_release;
+
   initial begin
     read_settings();
     rng_state       = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'hbf58_476d_1ce4_e5b9);
@@ -1356,10 +1360,31 @@ module shp_outcomes_tb #(
              LANES, core_ns, fab_ns, fab_phase_ns, core_reset_cycles, fab_reset_cycles);
     $display("outcomes: configuration bound %0.2f ns, status bound %0.2f ns", config_bound, status_bound);
 
-    // Power-up with both resets at their minimum lengths
-    queue_pin(fab_reset_cycles - 1, 1'b1);
+    // Power-up from a transfer state that no address phase made: a stalled
+    // word write of COST_LO[0]. With hready taken from hreadyout it would hold
+    // itself through the reset and then write the bus's noise.
+    dut.u_ahb_regs.active_q    = 1'b1;
+    dut.u_ahb_regs.hreadyout_q = 1'b0;
+    dut.u_ahb_regs.write_q     = 1'b1;
+    dut.u_ahb_regs.address_q   = ADDR_COST;
+    dut.u_ahb_regs.size_q      = 3'd2;
+
+    // Power-up with fab_rst_n low for 16 ns after core_rst_n falls
+    power_up_edge = longint'($ceil(16.0 / fab_ns)) + 1;
+    queue_pin(power_up_edge, 1'b1);
+    while (fab_edge < power_up_edge) fab_step();
+    hreadyout_at_release = hreadyout;
+    if (hreadyout !== 1'b1) begin
+      fail("hreadyout is not 1 at the end of the power-up fabric reset");
+    end
     while (core_reset_left != 0 || !core_sync2 || file_leave_count == 0) fab_step();
     fab_step(4);
+    own_read(ADDR_COST, power_up_value);
+    if (power_up_value !== 32'd0) begin
+      fail($sformatf("COST_LO[0] reads 0x%08h after power-up, a write from the start state landed", power_up_value));
+    end
+    $display("start: power-up from a stalled write of COST_LO[0], fab_rst_n low to edge %0d, hreadyout %b at its end, COST_LO[0] 0x%08h",
+             power_up_edge, hreadyout_at_release, power_up_value);
     monitor_on     = 1'b1;
     core_checks_on = 1'b1;
 
