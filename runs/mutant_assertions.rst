@@ -202,3 +202,33 @@ step 255. The mutant also sets the start metric of state 3 to 256 plus the
 coded cost of its high branch, which only paths that carry the start penalty
 see. The argument of section 1 therefore covers it, and check B backs it in
 the same way. It stays a survivor for the reason given in section 6.
+
+8. Survivors of the 1.3.1 RTL
+=============================
+
+The mutation run of the 1.3.1 RTL (``signoff run signoff/shp_1100.toml --only
+lock,design,bench,coverage,mutants -j 6`` at commit d834835) passed with three
+survivors. Mutants 9 and 24 are those of section 7. The synchronizer that
+carries the core reset into the fabric (``u_core_reset_fab_sync``) moved the
+draw, and mutant 30 now falls on it.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 82 s
+           note: survivor 9 (all): rtl/shp_bmu.sv:31: bit 5 of a constant inverted in 'cost_table_q <= '0;', in the logic of g_lane[4].u_bmu.cost_table_q (Yosys's $mux, pin A, bit 5 of 64)
+           note: survivor 24 (all): rtl/shp_acs.sv:95: g_lane[2].u_acs.state_unit[4].start_decision stuck at 0
+           note: survivor 30 (all): rtl/shp_sync.sv:16: u_core_reset_fab_sync.stage2_q stuck at 1
+
+Mutant 30 is not equivalent. It holds the fabric's copy of the core reset
+out of reset, so the AHB slave is never cleared at power-up, and a transfer
+state left by power-up in the transfer flag and the stall survives the
+reset. The locked bench never starts from such a state, so it cannot catch
+the mutant. The power-up case of ``tests/outcomes`` starts from a stalled
+write and catches it: on a copy of the RTL without the power-up clear, which
+behaves as the mutant does, it failed with "hreadyout is not 1 at the end of
+the power-up fabric reset", and the write landed. That bench cannot serve the
+mutant check as an extra bench, because it sets the start state and reads a
+counter by hierarchical names that the check's flat mutant design does not
+have (the check stopped with "Can't find definition of 'u_cfg'"). The
+mutant therefore stays a survivor of the check, and ``tests/outcomes`` runs in
+CI and in ``make signoff``.
