@@ -419,20 +419,60 @@ port_skew_report $report_dir/7_cts_port_skew_moved.txt $port_list
 # clock gates: 41 ps of their path was wire at both corners, against 17 ps on
 # the south half, and they lagged the mean by 19.5 ps at FF once routed.
 #
-# Each group of east leaves that share a driver, hold mostly east port
-# registers and lead the mean at FF by less than east_lead_fast_ps therefore
-# gets a branch of two clock buffers of its own: one beside the leaves, one
-# half-way to the driver of the feed net, with the leaves' inputs on the
-# first. The feed is the tree net east_feed_levels buffers above the leaves'
-# own, which keeps the depth of the tree, or the net above or below it,
-# whichever gives an estimated arrival nearest east_lead_ps ahead of the mean
-# at SS. On the first 1.3 layout the placement estimate put the short-wired
-# south leaves about 6 ps earlier at SS and 4 ps at FF than the routed layout
-# did, relative to the mean; the leads allow for that.
+# Each group of east leaves that share a driver and hold mostly east port
+# registers therefore gets a branch of clock buffers of its own, one beside
+# the leaves with their inputs on it and the others spaced evenly towards the
+# driver of the feed net. Every such group is moved, since a leaf left on a
+# driver that loses the others comes earlier. The feed is the tree net
+# east_feed_levels buffers above the leaves' own, which keeps the depth of the
+# tree with a branch of two, or the net above or below it, and the branch has
+# one to east_chain_max buffers. A level of the tree is worth about 45 ps at
+# SS here and a buffer about 15 ps, so together they place a group within a
+# few ps. The choice puts the group's estimated arrival nearest east_lead_ps
+# ahead of the mean at SS, lagging at FF not at all and no leaf more than
+# east_lead_max_ps ahead at SS. On the 1.3 layout the routed leaves led the
+# mean by about 10 ps more at SS than the placement estimate gave, which the
+# limits allow for against the port skew bound.
 set east_lead_ps       16.0
-set east_lead_fast_ps  10.0
+set east_lead_max_ps   24.0
 set east_feed_levels   2
 set east_branch_gap_um 8.0
+set east_chain_max     4
+set east_move_um       30.0
+
+# Connects the feed to the last buffer of the chain, the one beside the
+# leaves, through the last 'length' buffers, spaced evenly from the feed's
+# driver, and leaves the others unconnected
+proc east_chain {feed chain length feed_x feed_y near_x near_y dbu} {
+    foreach inst $chain {
+        [$inst getFirstInput] disconnect
+    }
+    set source $feed
+    set step   1
+    foreach inst [lrange $chain end-[expr {$length - 1}] end] {
+        [$inst getFirstInput] connect $source
+        if {$step < $length} {
+            set fraction [expr {double($step) / $length}]
+            $inst setLocation [expr {round($feed_x + ($near_x * $dbu - $feed_x) * $fraction)}] \
+                [expr {round($feed_y + ($near_y * $dbu - $feed_y) * $fraction)}]
+        }
+        set source [[$inst getFirstOutput] getNet]
+        incr step
+    }
+}
+
+# Mean offsets of the registers from the mean register at SS and FF, and the
+# least of the leaves' own SS offsets
+proc east_group_offsets {leaves east_leaves mean_ss mean_ff} {
+    set registers {}
+    set earliest 1e30
+    foreach leaf $leaves {
+        set leaf_registers [dict get $east_leaves $leaf]
+        set registers [concat $registers $leaf_registers]
+        set earliest [expr {min($earliest, [lindex [east_leaf_offsets $leaf_registers $mean_ss $mean_ff] 0])}]
+    }
+    return [concat [east_leaf_offsets $registers $mean_ss $mean_ff] $earliest]
+}
 
 proc east_leaf_offsets {registers mean_ss mean_ff} {
     set ss 0.0
@@ -490,12 +530,13 @@ dict for {leaf registers} $east_leaves {
             incr sinks
         }
     }
-    if {$offs_ff > -$east_lead_fast_ps && 2 * [llength $registers] >= $sinks} {
+    if {2 * [llength $registers] >= $sinks} {
         dict lappend groups [$parent_net getName] $leaf
     }
 }
 
 set branches 0
+set branched [dict create]
 dict for {parent_name leaves} $groups {
     set parent_net [$block findNet $parent_name]
     set registers {}
@@ -523,14 +564,18 @@ dict for {parent_name leaves} $groups {
     # insert_buffer numbers the names that it is given
     set first_leaf [[[$block findNet [lindex $leaves 0]] getFirstOutput] getInst]
     set near [[[[$first_leaf getFirstInput] getNet] getFirstOutput] getInst]
-    insert_buffer \
-        -buffer_cell $clock_buffer \
-        -load_pins   [list [$near getName]/[[[$near getFirstInput] getMTerm] getName]] \
-        -location    [list $near_x $near_y] \
-        -buffer_name clkbuf_east_far_$tag \
-        -net_name    clknet_east_far_$tag
-    set far [[[[$near getFirstInput] getNet] getFirstOutput] getInst]
-    foreach inst [list $near $far] {
+    set chain [list $near]
+    for {set count 2} {$count <= $east_chain_max} {incr count} {
+        set head [lindex $chain 0]
+        insert_buffer \
+            -buffer_cell $clock_buffer \
+            -load_pins   [list [$head getName]/[[[$head getFirstInput] getMTerm] getName]] \
+            -location    [list $near_x $near_y] \
+            -buffer_name clkbuf_east_${count}_$tag \
+            -net_name    clknet_east_${count}_$tag
+        set chain [linsert $chain 0 [[[[$head getFirstInput] getNet] getFirstOutput] getInst]]
+    }
+    foreach inst $chain {
         [[$inst getFirstOutput] getNet] setSigType CLOCK
     }
 
@@ -548,40 +593,97 @@ dict for {parent_name leaves} $groups {
     if {![llength $candidates]} {
         error "east leaves on $parent_name: no tree net above them"
     }
-    set input [$far getFirstInput]
-    set best  ""
+
+    # Each feed with a branch of one to east_chain_max buffers, spaced evenly
+    set best ""
     foreach feed $candidates {
-        set feed_driver [$feed getFirstOutput]
-        lassign [[$feed_driver getInst] getLocation] feed_x feed_y
-        $far setLocation [expr {round(($feed_x + $near_x * $dbu) / 2)}] [expr {round(($feed_y + $near_y * $dbu) / 2)}]
-        $input disconnect
-        $input connect $feed
-        estimate_parasitics -placement
-        lassign [east_leaf_offsets $registers $mean_ss $mean_ff] offs_ss offs_ff
-        puts $report [format "  try %-30s %7.1f ps %7.1f ps" [$feed getName] $offs_ss $offs_ff]
-        set error [expr {abs($offs_ss + $east_lead_ps)}]
-        if {$best eq "" || $error < [lindex $best 0]} {
-            set best [list $error $feed [$far getLocation]]
+        lassign [[[$feed getFirstOutput] getInst] getLocation] feed_x feed_y
+        for {set length 1} {$length <= $east_chain_max} {incr length} {
+            east_chain $feed $chain $length $feed_x $feed_y $near_x $near_y $dbu
+            estimate_parasitics -placement
+            lassign [east_group_offsets $leaves $east_leaves $mean_ss $mean_ff] offs_ss offs_ff earliest
+            puts $report [format "  try %-30s %d buffers %7.1f ps %7.1f ps, earliest leaf %7.1f ps" [$feed getName] \
+                $length $offs_ss $offs_ff $earliest]
+            set error [expr {abs($offs_ss + $east_lead_ps) + 100.0 * max(0.0, $offs_ff) \
+                + 10.0 * max(0.0, -$east_lead_max_ps - $earliest)}]
+            if {$best eq "" || $error < [lindex $best 0]} {
+                set best [list $error $feed $length]
+            }
         }
     }
-    lassign $best error feed location
-    $input disconnect
-    $input connect $feed
-    $far setLocation {*}$location
+    lassign $best error feed length
+    lassign [[[$feed getFirstOutput] getInst] getLocation] feed_x feed_y
+    east_chain $feed $chain $length $feed_x $feed_y $near_x $near_y $dbu
+
+    # Buffers that the chosen branch leaves out
+    set unused [lrange $chain 0 end-$length]
+    foreach inst $unused {
+        set net [[$inst getFirstOutput] getNet]
+        foreach term [$inst getITerms] {
+            $term disconnect
+        }
+        odb::dbInst_destroy $inst
+        if {![llength [$net getITerms]]} {
+            odb::dbNet_destroy $net
+        }
+    }
     estimate_parasitics -placement
     lassign [east_leaf_offsets $registers $mean_ss $mean_ff] offs_ss offs_ff
     puts $report ""
-    puts $report [format "branch %s: %d leaves, %d registers from %s" $tag [llength $leaves] [llength $registers] \
-        [$feed getName]]
+    puts $report [format "branch %s: %d leaves, %d registers from %s through %d buffers" $tag [llength $leaves] \
+        [llength $registers] [$feed getName] $length]
     puts $report [format "  before %7.1f ps SS %7.1f ps FF, after %7.1f ps SS %7.1f ps FF" $before_ss $before_ff \
         $offs_ss $offs_ff]
     if {$offs_ff > 0} {
         puts "CTS: east branch $tag still lags the mean at FF by [format %.1f $offs_ff] ps (estimate)"
     }
     incr branches
+    foreach leaf $leaves {
+        dict set branched $leaf [[[$block findNet $leaf] getFirstOutput] getAvgXY]
+    }
+}
+
+# An east register on a leaf that it shares with other registers stays on the
+# tree, and can lead the mean by more than east_lead_max_ps at SS. Such a
+# register moves to the nearest leaf of a branch within east_move_um.
+estimate_parasitics -placement
+set moved_east 0
+puts $report ""
+dict for {leaf registers} $east_leaves {
+    if {[dict exists $branched $leaf]} {
+        continue
+    }
+    foreach name $registers {
+        lassign [east_leaf_offsets [list $name] $mean_ss $mean_ff] offs_ss offs_ff
+        if {$offs_ss >= -$east_lead_max_ps} {
+            continue
+        }
+        set term [[$block findInst $name] findITerm CLK]
+        lassign [$term getAvgXY] found sink_x sink_y
+        set nearest ""
+        set nearest_distance $east_move_um
+        dict for {other location} $branched {
+            lassign $location found other_x other_y
+            set length [expr {double(abs($sink_x - $other_x) + abs($sink_y - $other_y)) / $dbu}]
+            if {$length < $nearest_distance} {
+                set nearest $other
+                set nearest_distance $length
+            }
+        }
+        if {$nearest eq ""} {
+            puts $report [format "%s: %.1f ps ahead at SS on %s, no branch leaf within %.0f um" $name [expr {-$offs_ss}] \
+                $leaf $east_move_um]
+            continue
+        }
+        $term disconnect
+        $term connect [$block findNet $nearest]
+        puts $report [format "%s: %.1f ps ahead at SS on %s, moved to %s (%.1f um)" $name [expr {-$offs_ss}] $leaf \
+            $nearest $nearest_distance]
+        incr moved_east
+    }
 }
 close $report
-puts "CTS: $branches east branches"
+puts "CTS: $branches east branches, $moved_east east registers moved to their leaves"
 port_skew_report $report_dir/7_cts_port_skew.txt $port_list
 
 # ----------------------------------------------------------------------------
