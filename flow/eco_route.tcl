@@ -245,3 +245,80 @@ proc swap_hold_cells {target_ps setup_floor_ps test_ports} {
     }
     return $swapped
 }
+
+# Setup recovery on the routed database: a hold delay cell on a path under
+# target_ps of setup takes the next faster threshold, with the same layout,
+# where every pin of the cell keeps hold_floor_ps of hold. The hold repair
+# ahead of the route sizes its cells on estimated wires and can leave a port
+# input with far more hold than it needs.
+proc swap_setup_cells {target_ps hold_floor_ps test_ports} {
+    set swapped {}
+    for {set round 0} {$round < 10} {incr round} {
+        set_case_analysis 0 $test_ports
+        set candidates {}
+        foreach path [find_timing_paths -path_delay max -slack_max $target_ps -group_path_count 500 -endpoint_path_count 1] {
+            set path_cells {}
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output"} {
+                    continue
+                }
+                set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+                if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+                    continue
+                }
+                set master [[$inst getMaster] getName]
+                if {![string match HB* $master]} {
+                    continue
+                }
+                if {[regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} twin]
+                    || [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} {
+                    lappend path_cells [list $inst $twin [get_full_name $pin]]
+                }
+            }
+            lappend candidates [list [get_full_name [get_property $path endpoint]] [get_property $path slack] $path_cells]
+        }
+        unset_case_analysis $test_ports
+        if {![llength $candidates]} {
+            break
+        }
+
+        # One cell a path a round, the first from the start with hold to spare
+        set chosen {}
+        foreach candidate $candidates {
+            lassign $candidate endpoint slack path_cells
+            foreach entry $path_cells {
+                lassign $entry inst twin pin
+                if {[lsearch -exact -index 0 $chosen $inst] >= 0} {
+                    break
+                }
+                set through 1e30
+                foreach cell_pin [get_pins -of_objects [get_cells -of_objects [get_pins $pin]]] {
+                    set pin_slack [get_property $cell_pin slack_min]
+                    if {[string is double -strict $pin_slack]} {
+                        set through [expr {min($through, $pin_slack)}]
+                    }
+                }
+                if {$through >= $hold_floor_ps} {
+                    lappend chosen [list $inst $twin $endpoint $slack]
+                    break
+                }
+            }
+        }
+        if {![llength $chosen]} {
+            break
+        }
+        foreach entry $chosen {
+            lassign $entry inst twin endpoint slack
+            set twin_master [[ord::get_db] findMaster $twin]
+            if {$twin_master eq "NULL"} {
+                error "no master $twin"
+            }
+            set master [[$inst getMaster] getName]
+            $inst swapMaster $twin_master
+            lappend swapped $inst
+            puts [format "ECO: %s %s -> %s for setup at %s (%.1f ps)" [$inst getName] $master $twin $endpoint $slack]
+        }
+    }
+    return $swapped
+}

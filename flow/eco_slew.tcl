@@ -25,16 +25,20 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 
-# Cells swapped for slew or hold keep their layout and wires, so the
+# Cells swapped for slew, hold or setup keep their layout and wires, so the
 # parasitics stand and only the database, the DEF and the netlist are written
 # again. Hold is swapped up to 9 ps, 3 ps over the release's +6 ps, since
 # sign-off read hold up to 3 ps worse than the ECO round (run r7); setup
-# keeps 35 ps through every swapped cell.
-set hold_swap_ps   9.0
-set setup_floor_ps 35.0
+# keeps 35 ps through every cell swapped for hold. Hold delay cells on paths
+# under the setup goal of 20 ps are swapped faster while their hold keeps
+# the same 9 ps.
+set hold_swap_ps    9.0
+set setup_floor_ps  35.0
+set setup_target_ps 20.0
 set test_ports [get_ports {scan_en scan_mode}]
 set swapped [swap_slew_drivers]
 set swapped [concat $swapped [swap_hold_cells $hold_swap_ps $setup_floor_ps $test_ports]]
+set swapped [concat $swapped [swap_setup_cells $setup_target_ps $hold_swap_ps $test_ports]]
 set text [with_output_to_variable text {report_check_types -max_slew -violators}]
 if {[regexp -line {\(VIOLATED\)$} $text]} {
     puts $text
