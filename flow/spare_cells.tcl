@@ -4,13 +4,14 @@
 
 # Clusters are spread so that every point of the standard-cell area lies
 # within spare_radius_um (Manhattan) of a cluster centre, counted on a grid of
-# spare_grid_um, and every register within spare_register_um. The 3 um left
+# spare_grid_um, and every register within spare_register_um. The 4 um left
 # to the 20 um reach that the release asks for covers the cluster's extent and
-# legalization. Inputs go to the cluster's own tie cells, gate outputs stay
-# open, and the flop is clocked by the clock of most registers around it.
+# legalization: with 3 um, a cluster's XOR2 ended 20.47 um from an east port
+# register in run r16. Inputs go to the cluster's own tie cells, gate outputs
+# stay open, and the flop is clocked by the clock of most registers around it.
 set spare_prefix      spare_
 set spare_radius_um   18.0
-set spare_register_um 17.0
+set spare_register_um 16.0
 set spare_grid_um     2.0
 
 # name   master    inputs tied to
