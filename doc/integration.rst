@@ -33,8 +33,10 @@ of commit 21e3625, rebuilt every database of run r9 byte for byte from a
 clean checkout, and the views with them. Figures marked "run r14" belong to
 release 1.3, whose layout run r14 built and signed off at both grades
 (section 1.3), and which the release run r15 of commit ed97727 rebuilt from a
-clean checkout. Figures marked "run r4" or "models 1.0.1" belong to release
-1.0.1, whose layout is that of run r4.
+clean checkout. Figures marked "run r16" belong to release 1.3.1, whose
+layout run r16 built and signed off at both grades (section 1.4). Figures
+marked "run r4" or "models 1.0.1" belong to release 1.0.1, whose layout is
+that of run r4.
 
 1.1 Changes in release 1.1
 --------------------------
@@ -207,6 +209,43 @@ The changes inside the block that an integrator sees are the following.
 - The netlist is new: the branch cost is registered in coded form, so the
   scan chains hold other flops than in 1.2 and test patterns must be
   generated from the netlist of 1.3.
+
+1.4 Changes in release 1.3.1
+----------------------------
+
+Release 1.3.1 repairs the outcomes of the resets at the ports in a new
+layout. The die, the outline, every pin, both speed grades, the latency and
+the function in normal operation are those of release 1.3. The main figures
+are given in the following table (run r16, sign-off command at each level).
+
+==================================  ========================  ========================  ========================
+Figure                              Release 1.3 (run r14)     1.3.1 at 1,000 ps         1.3.1 at 909 ps
+==================================  ========================  ========================  ========================
+sign-off level                      both                      ``shp``                   ``shp_1100``
+setup slack, SS, ``func``           +32.7 ps at 909 ps        +98.3 ps                  +7.3 ps
+hold slack, FF and SS               +8.7, +17.5 ps            +9.1, +15.4 ps            +9.1, +15.4 ps
+power, bench workload, TT           66.3 mW at 909 ps         60.3 mW                   66.2 mW
+static drop, ``VDD``                0.98 % at 909 ps          0.85 %                    0.93 %
+port-register skew, SS              43.9 ps                   28.7 ps                   28.7 ps
+standard cells placed, no spares    47,053                    47,351                    47,351
+standard cell area with spares      6,182.9 um²               6,199.7 um²               6,199.7 um²
+scan chain 7                        716 flops                 718 flops                 718 flops
+==================================  ========================  ========================  ========================
+
+The changes that an integrator sees are the following.
+
+- Resets. *shp_top Interface*, sections 7.2, 7.3 and 8, state the outcomes
+  as they now are. An AHB transfer presented while ``fab_rst_n`` is low
+  waits until the register file has left reset, and the first configuration
+  or status copy after a reset of either domain is taken after that reset.
+  At power-up ``fab_rst_n`` must stay low until at least 16 ns after
+  ``core_rst_n`` has fallen (section 6).
+- Scan. Chain 7 holds two more flops, the fabric's copy of the core reset
+  (section 7). Test patterns must be generated from the netlist of 1.3.1.
+- Views. The abstract, the four timing models and the spare list are
+  rebuilt from the run r16 database and must be used as one set with its
+  GDS, netlist and SPEF. The abstract's outline and pins equal those of
+  1.0.1.
 
 2. Outline, pins and keep-out
 =============================
@@ -438,18 +477,21 @@ both                   both outcomes apply, as *shp_top Interface*, section 8.2,
 The block has full scan with eight chains. The flow stitches them after
 placement, and stitches each chain again by clock leaf at the clock tree
 stage, keeping its first and last flop. Chain i runs from ``scan_in[i]`` to
-``scan_out[i]``. The chains are given in the following table (run r6,
+``scan_out[i]``. The chains are given in the following table (run r16,
 ``scan_chains.txt`` of the database and the scan shift simulation). Their
-ports, clocks and lengths are those of release 1.0.1, but the flops between
-the first and the last, and their order, differ.
+ports and clocks are those of release 1.0.1. Their lengths follow the
+netlist: the core chains hold 616 or 617 flops since release 1.3, whose
+coded branch cost has fewer flops, and chain 7 holds 718 since release
+1.3.1, two more for the fabric's copy of the core reset. Release 1.0.1 had
+644 and 645 flops on the core chains and 716 on chain 7.
 
-=======  ============  =====  ===========================================
-Chain    Clock         Flops  Output
-=======  ============  =====  ===========================================
-0 to 5   ``core_clk``  644    equal to the input 644 cycles earlier
-6        ``core_clk``  645    inverse of the input 645 cycles earlier
-7        ``fab_clk``   716    equal to the input 716 cycles earlier
-=======  ============  =====  ===========================================
+=============  ============  =====  ===========================================
+Chain          Clock         Flops  Output
+=============  ============  =====  ===========================================
+0, 3           ``core_clk``  616    equal to the input 616 cycles earlier
+1, 2, 4 to 6   ``core_clk``  617    inverse of the input 617 cycles earlier
+7              ``fab_clk``   718    equal to the input 718 cycles earlier
+=============  ============  =====  ===========================================
 
 Every scan flop has an inverting output, so a chain with an odd number of
 flops inverts. In ``shift`` both ``scan_en`` and ``scan_mode`` are 1, both
@@ -688,8 +730,8 @@ The following rest on estimates:
 9.1 Spares
 ----------
 
-The block holds 65 clusters of the 15 spare cells that *shp_top
-Specification*, section 12, defines, 975 cells in all. The clusters are
+The block holds 68 clusters of the 15 spare cells that *shp_top
+Specification*, section 12, defines, 1,020 cells in all (run r16). The clusters are
 spread over the whole standard-cell area, the bands between the macro
 columns, the gap between each column's two macros and the edges with the
 port registers included. ``views/shp_top_spares.txt`` lists every spare with
@@ -704,8 +746,9 @@ in the specification's table. Each input is tied to the cluster's own
 ``spare_cNN_lo`` or ``spare_cNN_hi`` net, driven by its ``tielo`` or
 ``tiehi``, and each output is open. The flop ``spare_cNN_dff`` has its SE and
 SI inputs on ``spare_cNN_lo`` and belongs to no scan chain. Its clock pin is on
-a leaf of the clock tree. In 61 clusters that is ``core_clk``, outside every
-clock gate, and in 4 clusters among the fabric registers it is ``fab_clk``.
+a leaf of the clock tree. In 64 clusters that is ``core_clk``, outside every
+clock gate, and in 4 clusters among the fabric registers it is ``fab_clk``
+(run r16).
 
 9.2 Metal-only change
 ---------------------

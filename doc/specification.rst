@@ -757,16 +757,23 @@ SS costs setup one for one. Wire delay hardly shrinks from SS to FF while
 cell delay falls to about 0.56 of it, so a clock path that carries more wire
 than the mean register's trails the mean by more at FF than at SS.
 
-The tree stage therefore gives each group of east leaves that share a driver
-and do not lead the mean at FF by 10 ps or more a branch of two clock buffers
-of its own: one beside the leaves, just west of the fence, and one half-way
-to the tree net that feeds it, chosen so that the branch keeps the depth of
-the tree and comes about 16 ps ahead of the mean at SS by the tree stage's
-estimate. The branch is mostly cell delay, so it scales between corners as the
-mean does. Hold on the east inputs is repaired only in the ECO round, on
-routed parasitics. The global-route stage leaves them alone, because delay
-sized on its estimates proved far larger than the inputs need. Section 13
-gives the window that results.
+The tree stage therefore hangs each group of east leaves that share a driver
+and hold mostly east port registers on a branch of clock buffers of its own:
+one beside the leaves, just west of the fence, and up to three more spaced
+evenly towards the tree net that feeds the branch. The feed is the net two
+levels above the leaves' own or its neighbour on either side, and the branch
+has one to four buffers, chosen for the group's estimated arrival nearest
+16 ps ahead of the mean at SS, with no lag at FF and no leaf more than 24 ps
+ahead at SS. A feed level is worth about 45 ps at SS and a buffer about 15 ps.
+An east register on a leaf that it shares with other registers and still more
+than 24 ps ahead moves to the nearest branch leaf within 30 um. The branch is
+mostly cell delay, so it scales between corners as the mean does. Hold on the
+east inputs is repaired only in the ECO round, on routed parasitics. The
+global-route stage leaves them alone, because delay sized on its estimates
+proved far larger than the inputs need. After the ECO round's route, a hold
+delay cell on a path with under 20 ps of setup takes the next faster
+threshold, with the same layout, where every pin of the cell keeps 9 ps of
+hold. Section 13 gives the window that results.
 
 The second stage of the core reset synchronizer
 (``u_core_reset_sync.stage2_q``) is clocked from higher up the tree, at least

@@ -52,6 +52,8 @@ r12b   11_eco      -67.2 [2]     -2,352.2    -27.4 [2]  0         0 [3]      not
 r14    11_eco      +32.7         0           +8.7       0         0          6,183 um2   ``r12_speed_grade.rst``
 t6     12_meco     not run       not run     not run    0         65 [3]     not run     ``r9_eco_trial.rst``
 r15    11_eco      +32.7         0           +8.7       0         0          6,183 um2   ``r15_release.rst``
+r16a   7_cts       -134.2 [2]    -261.0      -81.0 [2]  not run   not run    not run     ``r16_reset_repair.rst``
+r16    11_eco      +7.3          0           +9.1       0         0          6,200 um2   ``r16_reset_repair.rst``
 =====  ==========  ============  ==========  =========  ========  =========  ==========  ==========================
 
 [1] With ideal clocks, before the clock tree.
@@ -123,6 +125,15 @@ metal-only route stopped at 65 violations, so it was not signed off
 gave SIGNOFF PASS at both levels, passed every project script and rebuilt
 every database of r14 from the tree stage on byte for byte, and its views
 (``r15_release.rst``).
+
+Run r16a was the first candidate of 1.3.1, stopped after its tree stage,
+where the raw core reset pin into the AHB slave was 134.2 ps short of the
+crossing bound. Run r16 built the layout of 1.3.1 with the core reset copied
+into the fabric by a synchronizer of its own, a new east branch at the tree
+stage, a setup swap after the ECO round's route and a tighter spare cover,
+and was signed off at both levels with ``--record``: SIGNOFF PASS at
+``shp_1100`` (figures above, 909 ps) and at ``shp`` (+98.3 ps at 1,000 ps),
+every project script passing (``r16_reset_repair.rst`` and ``r16/``).
 
 The timing models of release 1.0.1 were derived on the r4 database in the
 working build, which no flow stage rebuilt, and checked against it at every

@@ -11,10 +11,10 @@ AHB-Lite on a 400 MHz fabric clock. Since release 1.3 one layout serves two
 speed grades: 1.1 GHz (`core_clk` at 909 ps, sign-off level `shp_1100`) and
 1.0 GHz (1,000 ps, level `shp`).
 
-<img src="runs/shp_layout.png" width="300" alt="shp_top layout, run r14">
+<img src="runs/shp_layout.png" width="300" alt="shp_top layout, run r16">
 
-Routed layout of run r14, the layout of release 1.3: macros dark blue,
-standard cells grey, buffers orange, M7 signal wires green, the 66 spare
+Routed layout of run r16, the layout of release 1.3.1: macros dark blue,
+standard cells grey, buffers orange, M7 signal wires green, the 68 spare
 clusters framed red, and the east port registers with their port and hold
 buffers purple in their fence along the east edge. Data flows west to east:
 write ports, the `u_data0/1` column, the bank channel, `u_data2/3`, the ACS
@@ -26,6 +26,9 @@ The releases are given in the following table, each with the run that
 signed it off. Release 1.0 was built at e35c275 and signed off at 709a4dd,
 one commit later, as `runs/r4_release.rst` records. Releases 1.0.1, 1.1,
 1.2 and 1.3 were built and signed off by one command at their own commits.
+Release 1.3.1 is made at the commit that records the figures of run r16 in
+`runs/signoff.csv`, signed off at both levels by that run with `--record`,
+and its release run has not been made.
 
 | Release | Commit | Run | Change |
 |---|---|---|---|
@@ -34,6 +37,7 @@ one commit later, as `runs/r4_release.rst` records. Releases 1.0.1, 1.1,
 | 1.1 | f6a0e55 | r8 (`runs/r8_release.rst`) | area and power recovery in the same footprint and pins: SRAM clocks gated, delay target on the branch-cost cone only, no gain buffering, scan chains stitched by clock leaf, port skew met by the clock tree stage; new layout, abstract and timing models |
 | 1.2 | 21e3625 | r11 (`runs/r11_release.rst`) | 65 spare cell clusters (975 cells, 1.62 % of the cell area) placed by a flow step of their own, the metal-only ECO stage `make meco` and its trial, hold of at least +6 ps (+8.8 ps), an assertion behind the SRAM clock gate; same footprint, pins and function; new layout, abstract, timing models and spare list |
 | 1.3 | ed97727 | r15 (`runs/r15_release.rst`) | 1.1 GHz grade (level `shp_1100`, 909 ps) and the 1.0 GHz grade (level `shp`) from one layout: coded branch cost (43,129 synthesized cells), east port registers in a fence of their own on a clock branch of their own, hold swap after the ECO round's route, constraint views of both grades; same footprint, pins, function and latency; new layout, abstract, timing models and spare list |
+| 1.3.1 | the commit of r16's record | r16 (`runs/r16_reset_repair.rst`); release run not made | reset outcomes at the ports repaired (AHB transfer in a fabric reset waits, first configuration and status copies taken after a reset of either domain, power-up clear from the fabric's copy of the core reset); stage table of every encode and search stage; every east group on a clock branch of one to four buffers; setup swap of hold cells after the ECO round's route; same footprint, pins and latency; new layout, abstract, timing models and spare list; scan chain 7 of 718 flops |
 
 An earlier release is rebuilt from its own commit. In a clean clone placed
 beside the locked files, `git checkout COMMIT` and one
@@ -66,15 +70,16 @@ database of run r14 from the tree stage on byte for byte, and the views; its
 detailed placement gave one cell another orientation, which the tree stage
 gives back (`runs/r15_release.rst`).
 
-Releases 1.1, 1.2 and 1.3 keep the die, the outline and every pin of 1.0.1,
+Releases 1.1, 1.2, 1.3 and 1.3.1 keep the die, the outline and every pin of 1.0.1,
 so a chip that integrated 1.0.1 takes them with no floorplan change. `flow/pins.tcl`
 holds the pins of 1.0.1, and `make lef-compare`, which every sign-off run
 calls, compares the new abstract with 1.0.1's and passed (623 pins and the
 outline equal). The layout inside is new in each. The timing models and
 the abstract of a release must be used together with its layout. What
 changed and why is recorded in `runs/r6_recovery.rst` for 1.1, in
-`runs/r9_spares.rst` for 1.2 and in `runs/r12_speed_grade.rst` for 1.3, and
-the integrator's side in *shp_top Integration Notes*, sections 1.1 to 1.3.
+`runs/r9_spares.rst` for 1.2, in `runs/r12_speed_grade.rst` for 1.3 and in
+`runs/r16_reset_repair.rst` for 1.3.1, and the integrator's side in
+*shp_top Integration Notes*, sections 1.1 to 1.4.
 
 The hand-off views are the following.
 
@@ -87,7 +92,7 @@ The hand-off views are the following.
 | routed netlist | `build/shp/views/shp_top.v` | `flow/eco.tcl` |
 | SPEF, SS and FF | `build/shp/views/shp_top_ss.spef`, `shp_top_ff.spef` | `flow/eco.tcl` (one set of RC rules) |
 | constraints | `build/shp/views/shp_top_{func,shift}_{ss,ff}.sdc` (909 ps), `shp_top_func_1000_{ss,ff}.sdc` (1,000 ps), `constraints/` | `flow/views.tcl` |
-| stage table | `build/shp/views/stage_table.rst`, excerpt in `runs/r14/` | `scripts/stage_table.tcl` |
+| stage table | `build/shp/views/stage_table.rst`, excerpt in `runs/r16/` | `scripts/stage_table.tcl` |
 | fanout report | `build/shp/views/fanout.txt` | `scripts/fanout.tcl` |
 | spare cells | `views/shp_top_spares.txt` (committed), `build/shp/views/` | `scripts/spare_report.tcl` |
 
@@ -95,6 +100,40 @@ The sign-off command's `rebuilt` check compares the committed LEF, Liberty
 and spare list with the ones that each sign-off run builds. *shp_top Integration Notes*
 (`doc/integration.rst`) is the integrator's datasheet for these views, and
 section 8 of it says which model the chip uses in which mode.
+
+## Release 1.3.1: reset outcomes
+
+Release 1.3.1 is release 1.3 with the outcomes of the resets at the ports
+repaired, as *shp_top Interface*, sections 7.2, 7.3 and 8, now state them.
+The die, the outline, every pin, the function in normal operation, the
+latency and both speed grades are those of 1.3, and the layout is new. What
+holds now:
+
+- AHB slave: a transfer presented while `fab_rst_n` is low waits in its data
+  phase until the register file has left reset, and a data phase ends only at
+  an edge at which the file is out of reset, also when the reset comes again
+  while it waits. At power-up the transfer flag and stall are cleared while
+  `fab_rst_n` is low and the core logic is in reset. The core reset reaches
+  the fabric for this through a two-flop synchronizer of its own, so scan
+  chain 7 has 718 flops, and `fab_rst_n` must stay low 16 ns after
+  `core_rst_n` falls at power-up.
+- Configuration and status copies: each receiving side holds its
+  acknowledge at 1 during its own reset, the fabric's from the first edge
+  that samples its pin low, so the first copy after a reset of either
+  domain is taken after that reset.
+- Stage table: 17 rows, every encode and search register stage of
+  *shp_top Specification*, section 5.2, and the read inverse.
+- Tree stage: every group of east port leaves hangs on a branch of one to
+  four buffers of its own, and an east register that still leads the mean
+  by more than 24 ps moves to a branch leaf. The port skew is 24.9 ps at the
+  tree stage and 28.7 ps signed off (31.4 and 43.9 ps in 1.3).
+- Tests: `tests/outcomes` (new) and the first-copy checks of `tests/grade`
+  fail on the RTL of 1.3 and pass on this one. Both run in CI and in
+  `make signoff`.
+
+The causes, the first form of the power-up clear, whose raw `core_rst_n`
+path failed timing, and the attempts at the tree stage are recorded in
+`runs/r16_reset_repair.rst`.
 
 ## Release 1.3: the 1.1 GHz grade
 
@@ -149,136 +188,138 @@ ECO round: -67.2 ps), each with its cause in `runs/r12_speed_grade.rst`.
 
 ## Targets and results
 
-The targets of release 1.3 are given in the following table with the
-figures of release 1.2 beside them. The 1.3 figures come from run r14, whose
-database was signed off at both levels with `--record` at commit f7284ed
-(`runs/r14/signoff_summary.txt`), and the release run r15 of ed97727 rebuilt
-it and gave the same figures (`runs/r15_release.rst`); rows that name a
-script come from the project's own scripts on that database.
+The targets of release 1.3.1 are given in the following table with the
+figures of release 1.3 beside them. The 1.3.1 figures come from run r16,
+whose database was signed off at both levels with `--record` at commit
+602fa36 (`runs/r16/signoff_summary.txt`); rows that name a script come from
+the project's own scripts on that database.
 
-| Figure | Release 1.2 (runs r9, r11, 1,000 ps) | Target of 1.3 | Release 1.3 (runs r14, r15) | Met |
+| Figure | Release 1.3 (runs r14, r15) | Target of 1.3.1 | Release 1.3.1 (run r16) | Met |
 |---|---|---|---|---|
-| Core clock, `func` | 1,000 ps | 909 ps at level `shp_1100`, the same layout at 1,000 ps at level `shp` | SIGNOFF PASS at both levels | yes |
-| Setup, SS, `func` | +26.2 ps | at least +20 ps at 909 ps | +32.7 ps at 909 ps (`cor_data[55]`), +123.7 ps at 1,000 ps | yes |
-| Hold, FF and SS, both modes | +8.8 ps (FF), +14.7 ps (SS) | at least +6 ps | +8.7 ps (FF), +17.5 ps (SS); `shift` +8.7 ps (FF), +22.5 ps (SS) | yes |
+| AHB transfer during a fabric reset | completes at once, write lost | waits until the register file has left reset, and its write lands | `tests/outcomes` case 1 passes; 1,144 failed checks on the RTL of 1.3 | yes |
+| Configuration copy after a core reset | copy from before the reset loaded | first copy taken after the reset | case 2a and `tests/grade` pass; 6 and 7 failed checks on the RTL of 1.3 | yes |
+| Counter copies after a fabric reset | copy 248.9 `fab_clk` cycles old | 0 or at most 32 cycles old, first copy taken after the reset | case 2b passes, oldest copy read 10.0 cycles; 1,037 and 1,039 failed checks on the RTL of 1.3 | yes |
+| Power-up from a random AHB state | cleared by the raw fabric reset | cleared, four-state simulation clean | cleared while `fab_rst_n` is low and the core is in reset; `tests/outcomes` power-up case and `tests/reset` pass | yes |
+| Stage table | 11 rows | every encode and search register stage | 17 rows; least register-to-register slack +49.0 ps at 909 ps, data bank through its select register to the traceback data register (`runs/r16/stage_table.rst`) | yes |
+| Core clock, `func` | SIGNOFF PASS at 909 ps and 1,000 ps | the same from one layout | SIGNOFF PASS at both levels | yes |
+| Setup, SS, `func` | +32.7 ps at 909 ps, +123.7 ps at 1,000 ps | at least +20 ps at 909 ps | +7.3 ps at 909 ps (east inputs), +98.3 ps at 1,000 ps | no |
+| Hold, FF and SS, both modes | +8.7 ps (FF), +17.5 ps (SS) | at least +6 ps | +9.1 ps (FF), +15.4 ps (SS), both modes | yes |
 | Latency | 520 cycles | 520 cycles for every beat | 520 for every beat of every bench run, both levels | yes |
-| Synthesized cells | 49,400 | at most 50,000 | 43,129 | yes |
-| Placed standard cells, taps and spares apart | 53,228 | at most 55,000 | 47,053 (`scripts/utilization.tcl`) | yes |
-| Spare cells | 975, 1.62 %, worst reach 18.82 um | 1 % to 2 % of the cell area, every register within 20 um of each type | 990 in 66 clusters, 111.6 um², 1.84 %; worst reach 18.85 um (`scripts/spare_report.tcl`) | yes |
-| Cell area, spares included | 6,895.8 um² | at most 7,500 um² | 6,182.9 um² | yes |
-| Starting utilization, frozen outline | 54.77 % | at most 55 % with spares apart; reported with spares too | 52.07 % without spares, 52.49 % with them (`scripts/utilization.tcl`) | yes |
-| Power, bench workload, TT | 63.54 mW | at most 77.0 mW at 909 ps; the figure at 1,000 ps beside it | 66.33 mW at 909 ps with the fabric at 2.2725 ns; 60.41 mW at 1,000 ps with the fabric at 2.5 ns | yes |
-| Static IR drop | 0.86 % | at most 2 % per rail, 4.4 mW per SRAM | 0.98 % (`VDD`, 6.86 mV), 0.83 % (`VSS`) at level `shp_1100` | yes |
-| Port-register skew, SS | 17.8 ps at the tree stage | within the sign-off bound at 909 ps (45.5 ps) from the tree stage, no ECO clock buffer | 31.4 ps at the tree stage (its estimate), 43.9 ps signed off; no clock buffer in the ECO round | yes |
-| SLVT share | 0.87 % | under 28 % | 1.02 % (`scripts/slvt_share.tcl`) | yes |
-| East port registers against the mean at FF | +4.3 ps (timed at 909 ps) | at or ahead of the mean at SS and FF | 34 to 35 ps ahead at SS, about 20 ps ahead at FF (`scripts/east_window.tcl`) | yes |
-| Trial metal-only ECO | t3 and t4 on the 1.2 database | repeated on the 1.3 database, signed off at the limits of `shp_1100` | trial t6 on r14: the route of the change stopped at 65 violations, not signed off (`runs/r9_eco_trial.rst`, section 7) | no |
+| Synthesized cells | 43,129 | at most 50,000 | 43,349 | yes |
+| Placed standard cells, taps and spares apart | 47,053 | at most 55,000 | 47,351 (`scripts/utilization.tcl`) | yes |
+| Spare cells | 990 in 66 clusters, 1.84 %, reach 18.85 um | 1 % to 2 % of the cell area, every register within 20 um of each type | 1,020 in 68 clusters, 115.0 um², 1.89 %; worst reach 18.39 um (`scripts/spare_report.tcl`) | yes |
+| Cell area, spares included | 6,182.9 um² | at most 7,500 um² | 6,199.7 um² | yes |
+| Starting utilization, frozen outline | 52.07 % | at most 55 % | 52.14 % (`scripts/utilization.tcl`) | yes |
+| Power, bench workload, TT | 66.33 mW at 909 ps, 60.41 mW at 1,000 ps | at most 77.0 mW at 909 ps | 66.25 mW at 909 ps (fabric at 2.2725 ns), 60.34 mW at 1,000 ps | yes |
+| Static IR drop, `VDD` | 0.98 % at 909 ps | at most 2 % per rail | 0.93 % (6.50 mV) at 909 ps, 0.85 % (5.94 mV) at 1,000 ps | yes |
+| Port-register skew, SS | 43.9 ps signed off, 31.4 ps at the tree stage | within 45.45 ps at 909 ps from the tree stage, no ECO clock buffer | 28.7 ps signed off, 24.9 ps at the tree stage; no clock buffer in the ECO round | yes |
+| SLVT share | 1.02 % | under 28 % | 1.18 % (`scripts/slvt_share.tcl`) | yes |
+| East input registers against the mean | 34 to 35 ps ahead at SS, about 20 ps ahead at FF | at or ahead of the mean at SS and FF | about 25 ps ahead at SS and 12 ps at FF (`scripts/east_window.tcl`) | yes |
 
-The starting utilization is 1.93 points under the 54 % of the
-specification because the coded branch cost shrank the netlist from 49,400 to
-43,129 cells inside the frozen outline of 1.0.1. The targets table of
-release 1.2 stands in the README of its commit, 21e3625.
+Setup at 909 ps misses the +20 ps goal. The worst paths are the east inputs
+(`cor_data`), whose hold repair in the ECO round put two delay cells on each
+input, sized ahead of the round's route, and left +37 ps of hold at FF where
++9 ps is needed. The swap after the route took those cells to SLVT, and no
+faster twin is left (`runs/r16_reset_repair.rst`, section 5). The starting
+utilization is 1.86 points under the 54 % of the specification, because the
+coded branch cost of 1.3 shrank the netlist inside the frozen outline of
+1.0.1. The targets table of release 1.3 stands in the README of its commit,
+ed97727.
 
 The specification's limits (`signoff/shp_1100.limits.toml` and
 `signoff/shp.limits.toml`, locked) are given in the following table with
-the figures of run r14 at each level. Where one figure is given it holds at
+the figures of run r16 at each level. Where one figure is given it holds at
 both.
 
-| Target | Limit, `shp_1100` / `shp` | Measured (r14) | Met |
+| Target | Limit, `shp_1100` / `shp` | Measured or constrained (r16) | Met |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, func | 909 ps / 1,000 ps | setup slack +32.7 ps / +123.7 ps (closure goal +20 ps) | yes |
-| Hold at SS and FF, both modes | 0 ps | +8.7 ps (FF), +17.5 ps (SS) | yes |
-| Fabric clock | 2,272.5 ps (2.5 core periods) / 2,500 ps | no path below the slack above | yes |
-| Crossings, both modes | 909 ps | bounded by `set_max_delay 909` (sign-off `sdc`, `exceptions`) | yes |
+| Core clock, SS 0.63 V 100 C, func | 909 ps / 1,000 ps | setup slack +7.3 ps / +98.3 ps | yes |
+| Hold at SS and FF, both modes | 0 ps | +9.1 ps (FF), +15.4 ps (SS) | yes |
+| Fabric clock | 2,500 ps | constrained at 2,272.5 ps at `shp_1100` (2.5 core periods, the clock of its power workload) and 2,500 ps at `shp`; no path below the slack above | yes |
+| Crossings, both modes | 909 ps / 1,000 ps | constrained at 909 ps at both levels by `set_max_delay 909` (sign-off `sdc`, `exceptions`) | yes |
 | Core reset and scan ports | 500 ps | as constrained (sign-off `sdc`) | yes |
-| Shift mode, both clocks | 10 ns | setup +395.2 ps, hold +8.7 ps | yes |
+| Shift mode, both clocks | 10 ns | setup +427.0 ps, hold +9.1 ps | yes |
 | Throughput | 15 bits per lane per cycle | 15.0 (120 at 8 lanes), bench workload | yes |
 | Lanes | 7 to 8 | 8 | yes |
 | Latency, write to shaped output | exactly 520 / at most 528, identical | 520 for every beat of every bench run | yes |
 | Power per SRAM in the power and IR checks | 4.4 mW / 4 mW | as assumed by the checks | yes |
-| Static IR drop | 2 % per rail | 0.98 % (6.86 mV) / 0.89 % (6.25 mV), `VDD` | yes |
-| SLVT share | at most 28 % | 1.02 % (`scripts/slvt_share.tcl`) | yes |
-| Distribution fanout | 16 loads, clones named | 12 loads, all named (`scripts/fanout.tcl`) | yes |
+| Static IR drop | 2 % per rail | 0.93 % (6.50 mV) / 0.85 % (5.94 mV), `VDD` | yes |
+| SLVT share | at most 28 % | 1.18 % (`scripts/slvt_share.tcl`) | yes |
+| Distribution fanout | 16 loads, clones named | all named, at most 16 (`scripts/fanout.tcl`) | yes |
 | Outline | die 27,440 to 27,450 um², rectangle 1.4:1 | 140.40 x 195.48 um (27,445 um²), core 138.24 x 193.32 um | yes |
-| Starting utilization | 54 % | 52.07 % for this netlist in the frozen outline (within 3 points) | yes |
-| Clock-pin slew (ASAP7, TT) | 60 ps | 33.6 ps | yes |
-| Port-register skew (ASAP7) | 45.45 ps / 50 ps | 43.9 ps (SS) | yes |
-| Placed cells | about 50,000 | 48,043 routed with 990 spares, 43,129 synthesized; the ceiling is 100,000 | yes |
+| Starting utilization | 54 % | 52.14 % for this netlist in the frozen outline (within 3 points) | yes |
+| Clock-pin slew (ASAP7, TT) | 60 ps | 54.0 ps | yes |
+| Port-register skew (ASAP7) | 45.45 ps / 50 ps | 28.7 ps (SS) | yes |
+| Placed cells | about 50,000 | 48,371 routed with 1,020 spares, 43,349 synthesized; the ceiling is 100,000 | yes |
 | DRC, LVS, routing | clean | 0 markers beyond stock rules, LVS pass, 0 router violations | yes |
-| Stage table | reported | `runs/r14/stage_table.rst` (909 ps) and `stage_table_1000.rst`; least register-to-register slack +98.2 ps at 909 ps, branch-cost lookup | yes |
+| Stage table | reported | `runs/r16/stage_table.rst` (909 ps) and `stage_table_1000.rst`; least register-to-register slack +49.0 ps at 909 ps | yes |
 | Coverage, mutants | (project) | 100 % lines, 99.0 % branches; 90 % of mutants, 100 % of control mutants, locked bench | yes |
-| Liberty at SS and FF, both modes | (project) never better than sign-off by over 1 ps | 4,852 port checks, each within 1.0 ps of flat timing or worse (models 1.3, `runs/r14/view_check.txt`) | yes |
+| Liberty at SS and FF, both modes | (project) never better than sign-off by over 1 ps | 4,852 port checks, each within 1.0 ps of flat timing or worse (models 1.3.1, `runs/r16/view_check.txt`) | yes |
 
 ## What is closed and what is open
 
 Levels `shp_1100` and `shp` are released as 1.3 (commit ed97727, release run
-r15), with SIGNOFF PASS at both under the release bars and the lock check,
-and every project script passing, the view check at every port, the spare
-report and the comparison of the abstract with 1.0.1 among them. Its pending
-list holds no row. Release 1.2 (commit 21e3625, release run r11) is rebuilt
-from its own commit.
+r15). Release 1.3.1 is made: its layout, run r16, gives SIGNOFF PASS at both
+levels with the lock check, and every project script passes on it, the view
+check, the spare report, the comparison of the abstract with 1.0.1 and the
+new reset outcome test among them. Its release run, one
+`make signoff SIGNOFF_FLAGS=--release` in a clean clone, has not been made,
+so 1.3.1 is not yet released. Releases 1.2 and 1.3 are rebuilt from their own
+commits.
 
 Closed: specification and interface documents, reference model, RTL,
 self-checking bench, constraints by mode and grade, the flow to GDS with a
-scripted ECO round, hand-off views and integration notes, the setup margin
-of the branch-cost stage (goal +20 ps), timing models of both modes that
-reproduce sign-off at every port, uninterrupted release runs from clean
-checkouts, the area and power recovery of release 1.1
+scripted ECO round, hand-off views and integration notes, timing models of
+both modes that reproduce sign-off at every port, uninterrupted release runs
+from clean checkouts, the area and power recovery of release 1.1
 (`runs/r6_recovery.rst`), the spare cells, metal-only ECO procedure and hold
 margin of release 1.2 (`runs/r9_spares.rst`, `runs/r9_eco_trial.rst`,
-`runs/r11_release.rst`), and the 1.1 GHz grade of release 1.3 with every
-target of section "Targets and results" but the trial ECO
-(`runs/r12_speed_grade.rst`). The claim that no reader takes an SRAM's read
-data after a cycle without a read, on which the SRAM clock gate of 1.1
-rests, is asserted in every bench run, and a planted fault shows the
+`runs/r11_release.rst`), the 1.1 GHz grade of release 1.3
+(`runs/r12_speed_grade.rst`), and the reset outcomes and stage table of
+release 1.3.1 (`runs/r16_reset_repair.rst`). The claim that no reader takes an
+SRAM's read data after a cycle without a read, on which the SRAM clock gate
+of 1.1 rests, is asserted in every bench run, and a planted fault shows the
 assertion failing (`runs/sram_gate_assertion.rst`).
 
 Open and known weaknesses:
 
-- The trial metal-only ECO on the 1.3 database is open. Trial t6 ran
-  `make eco-trial` on the database of run r14: the directed test passed and
-  the change took 7 spares of one cluster, but the metal-only route, of the
-  touched nets and then of the whole block, stopped at 65 violations, most
-  at clock root buffers against the supply rails, and no database was
-  written or signed off (`runs/r9_eco_trial.rst`, section 7). The ECO round
-  of r14 had routed the same block to 0 violations with its fill taken out;
-  the metal-only stage routes with fill in place. Whether that is the cause
-  was not tried. `make meco` therefore has not been shown on the 1.3 layout.
-- The port-register skew of 1.3 signs off at 43.9 ps against the bound of
-  45.45 ps at 909 ps. The furthest register is an `shp_data_q` output
-  register on the south branch of the east leaves, which leads the mean by
-  44 ps at SS. The tree stage's placement estimate put both east branches
-  about 10 ps later at SS than the routed layout does, and its own port
-  skew read 31.4 ps.
+- The release run of 1.3.1 has not been made.
+- Setup at 909 ps is +7.3 ps, under the +20 ps goal of release 1.3 (+32.7 ps
+  there). The east inputs carry two hold delay cells each from the ECO
+  round's repair ahead of its route, and +37 ps of hold at FF where +9 ps is
+  needed; the swap after the route has taken them to SLVT. Not tried: sizing
+  that repair on routed parasitics, or a lead of the east branch at FF
+  larger than the 12 ps that r16 gives.
+- While `fab_rst_n` is low and the core logic is in reset, as at power-up,
+  the AHB slave clears its transfer state, so a transfer presented then
+  completes at once with no effect. From a random power-up state with
+  `hready` taken from `hreadyout`, the slave cannot tell a stalled transfer
+  from one that a master presented, so the clear cannot spare it. At
+  power-up `fab_rst_n` must stay low until at least 16 ns after `core_rst_n`
+  falls. The four-state reset simulation holds `fab_rst_n` for 10 ns and
+  passes because the copy of the core reset reaches the AHB slave 7.8 ns
+  after the start there; it does not test the 16 ns rule at its worst.
+- Mutant 30 of the 1.3.1 RTL (`u_core_reset_fab_sync.stage2_q` stuck at 1)
+  survives the sign-off command's mutant check, which runs the locked bench
+  only. `tests/outcomes` catches what it does, but cannot serve the check as
+  an extra bench (`runs/mutant_assertions.rst`, section 8).
+- The trial metal-only ECO was not made on the 1.3 or the 1.3.1 layout. The
+  trial change of 1.3 and its scripts stay in `tests/eco/` outside the build
+  and CI and run at commit 90b8bb1; there, trial t6 on the 1.3 database
+  stopped at 65 route violations (`runs/r9_eco_trial.rst`, section 7).
 - The report `build/signoff/own/east_window.txt` ends in a line padded with
   blanks, because `flow/signoff.sh` writes the script's report and its log to
-  the same file. The report above that line is whole; `runs/r14/` holds it
-  without the line.
-- No check reads the clock periods of the constraint views. Until 7ed2768
-  `make views` wrote the 1,000 ps constraints over the 909 ps ones, which
-  was found by reading the views of r14.
-- The ECO round routes the whole block again. A route of only the touched
-  nets among the old wires did not converge on the first 1.2 candidate
-  after 127 hold buffers, with 222 violations that ripping up their nets did
-  not clear, and the cause was not found. The full route takes about 26
+  the same file. No check reads the clock periods of the constraint views.
+- The ECO round routes the whole block again. The full route takes about 30
   minutes, and the metal-only stage keeps it only as a fallback.
-- Slew after the ECO round's route is mended by SLVT swaps of the drivers,
-  one in run r9, since the repair ahead of the route cannot see the new
-  wires.
-- A release run needs about 22 GB in the ECO round's full route and 20 GB
-  in the detailed route. Run r10 was killed for memory with two trials on
-  the same 47 GB machine, so a release run must have the machine to itself.
-- The metal-only stage routes the touched nets among the old wires. On the
-  release 1.2 database that route stopped on DRT-1231 at a pin the change
-  does not touch (trial t2). Trial t3 passed by rerouting that pin's net in
-  the change script, and `make eco-trial` repeated it byte for byte (t4).
-  Since 1.3 the stage reroutes such a net itself (trials t5 and t6).
+- A release run needs about 22 GB in the ECO round's full route and 20 GB in
+  the detailed route, so it must have the machine to itself.
 - Every path through an SRAM is an estimate: the macro has a typical-only
   Liberty view, timed with a 10 % derate, and its power is the 4 mW of the
   specification plus the Liberty view's clock-pin energy. The SRAM clock gate
-  saves that energy in idle cycles, about 5.4 mW of the power figure,
-  which a real macro that draws no clock power while disabled would not
-  give. The static drop rests on the same estimate.
+  saves that energy in idle cycles, about 5.4 mW of the power figure, which a
+  real macro that draws no clock power while disabled would not give. The
+  static drop rests on the same estimate.
 - The timing models equal sign-off at its own boundary, the `BUFx2` driver
   and the 4 fF load. Their setup and hold arcs are scalars found at the
   sign-off slew, so a pin driven much harder needs a few picoseconds of hold
@@ -287,26 +328,20 @@ Open and known weaknesses:
   another timer may treat otherwise. The timing of `scan_en` in `shift` comes
   from the project's sessions with its case value taken off, since sign-off
   holds it. No chip floorplan or router has read the LEF.
-- Two mutants survive on the 1.2 RTL and three on the 1.3 RTL, all argued
-  equivalent. RTL assertions check their premises in every bench run
-  (`runs/mutant_assertions.rst`), but the mutation runs simulate without
-  assertions, so the mutants stay survivors.
+- Two mutants survive on the 1.3.1 RTL besides mutant 30, both argued
+  equivalent, and the mutation runs simulate without assertions
+  (`runs/mutant_assertions.rst`).
 - The SRAM clock gate rests on the assertion and the bench, not on a formal
-  proof, because the gated and ungated macro clocks are not equivalent cycle
-  by cycle. The assertion runs in RTL simulation only.
+  proof. The assertion runs in RTL simulation only.
 - The spare flops stand in no scan chain, so a flop that an ECO takes into use
   is not scanned. The spare reach is measured from cell centre to cell
-  centre, and the worst, 18.85 um in 1.3, leaves 1.15 um to the 20 um of the
-  target.
+  centre; the worst, 18.39 um, leaves 1.61 um to the 20 um of the target.
 - The clock tree's free subtree and its gated subtrees scale differently
-  between corners, so a register on one can lead the mean at SS and trail
-  it at FF; wire in a clock path costs about as much at FF as at SS. Only
-  the east port registers have a branch built for it. The tree stage
-  estimates clock wires on M5, which misjudged the FF arrival of the east
-  leaves by about 25 ps in run r13 and their SS arrival by about 10 ps in
-  run r14.
+  between corners. Only the east port registers have branches built for it,
+  and the tree stage sets them on placement estimates, which put the routed
+  east registers about 8 ps further ahead at SS in r16.
 - Not tried: power recovery by downsizing, smaller clock tree buffers (the
-  tree draws 5.9 mW), and gating the 716 fabric-domain registers that run on
+  tree draws 6.2 mW), and gating the 718 fabric-domain registers that run on
   `fab_clk` unconditionally.
 
 ## Using it
@@ -322,20 +357,24 @@ with a checkpoint database each, driven by `make` at a pinned 8 threads:
     make lef-compare                     # outline and pins of the LEF against release 1.0.1
     make signoff                         # all of the above, the sign-off command, own scripts, view check
     make grade-test                      # resets and configuration at 909 ps and 1,000 ps against a 2.5 ns fabric
+    make outcome-test                    # reset outcomes at the ports: AHB in reset, first copies, power-up
     make ci                              # the test command: every landing's checks
-    make eco-trial                       # trial metal-only ECO on build/shp/11_eco, in build/eco
 
 A metal-only ECO on a released layout is one `make meco` in a build folder of
 its own, with the released database and a change script of new and broken
 connections on named spares:
 
-    make meco BUILD_DIR=build/eco/layout ECO_START=build/shp/11_eco ECO_CHANGE=tests/eco/change.tcl
+    make meco BUILD_DIR=build/eco/layout ECO_START=build/shp/11_eco ECO_CHANGE=CHANGE.tcl
 
 It copies the database, applies the change, routes the touched nets again,
 extracts, writes `12_meco.odb`, `.def`, `.v`, `.spef` and `.gds` and builds
 the views of the changed layout. No cell is added, removed or moved, and a
 negative slack stops it, since repair in such a change uses spares in the
 change script. *shp_top Integration Notes*, section 9, gives the procedure.
+The trial change of release 1.3 and its scripts (`tests/eco/`) were written
+for the netlist and layout of 1.3. They stay in the tree outside the build
+and CI, and run at commit 90b8bb1, where `make eco-trial` ran them
+(`runs/r9_eco_trial.rst`, section 7).
 
 A release is one `make signoff SIGNOFF_FLAGS=--release` from a clean
 checkout. A change that moves the signed-off figures first needs a run of
@@ -345,7 +384,8 @@ since the sign-off command will not record in a release run.
 Each stage depends on a hash of its scripts, settings and sources, so a stage
 is made again only when the content of its inputs changes. `make ci` runs the
 model tests, the lane unit test, the four-state reset simulation, the
-directed test at the grade's clocks (`make grade-test`),
+directed tests at the grade's clocks (`make grade-test`) and of the reset
+outcomes (`make outcome-test`),
 `signoff run --only lock,design,bench,coverage,mutants` at level `shp_1100`
 and `--only lock,design,bench` at level `shp`, the flow through global
 placement, the floorplan check and `signoff run --early` at level
@@ -369,7 +409,7 @@ signs off the same database at both levels, `shp_1100` first.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level bench, its reference model and AHB master, the SRAM model (locked), pending list |
 | `model/` | Python reference model and its tests |
-| `tests/` | vector file and generator, lane unit test, reset and scan simulations, planted faults, trial ECO (`tests/eco/`) |
+| `tests/` | vector file and generator, lane unit test, reset, grade, reset outcome and scan simulations, planted faults, the trial ECO of release 1.3 (`tests/eco/`, run at commit 90b8bb1) |
 | `constraints/` | `func.sdc`, `shift.sdc` |
 | `flow/` | one script per stage, `settings.tcl` by stage |
 | `scripts/` | the project's own measurements |
