@@ -26,9 +26,10 @@ The releases are given in the following table, each with the run that
 signed it off. Release 1.0 was built at e35c275 and signed off at 709a4dd,
 one commit later, as `runs/r4_release.rst` records. Releases 1.0.1, 1.1,
 1.2 and 1.3 were built and signed off by one command at their own commits.
-Release 1.3.1 is made at the commit that records the figures of run r16 in
-`runs/signoff.csv`, signed off at both levels by that run with `--record`,
-and its release run has not been made.
+Release 1.3.1 is made at commit 3f3e219, whose flow, constraints and RTL
+are those of design commit f1e8f33 and whose views are those of 602fa36. Run
+r16 built its layout and signed it off at both levels with `--record`, and
+its release run has not been made.
 
 | Release | Commit | Run | Change |
 |---|---|---|---|
@@ -37,7 +38,7 @@ and its release run has not been made.
 | 1.1 | f6a0e55 | r8 (`runs/r8_release.rst`) | area and power recovery in the same footprint and pins: SRAM clocks gated, delay target on the branch-cost cone only, no gain buffering, scan chains stitched by clock leaf, port skew met by the clock tree stage; new layout, abstract and timing models |
 | 1.2 | 21e3625 | r11 (`runs/r11_release.rst`) | 65 spare cell clusters (975 cells, 1.62 % of the cell area) placed by a flow step of their own, the metal-only ECO stage `make meco` and its trial, hold of at least +6 ps (+8.8 ps), an assertion behind the SRAM clock gate; same footprint, pins and function; new layout, abstract, timing models and spare list |
 | 1.3 | ed97727 | r15 (`runs/r15_release.rst`) | 1.1 GHz grade (level `shp_1100`, 909 ps) and the 1.0 GHz grade (level `shp`) from one layout: coded branch cost (43,129 synthesized cells), east port registers in a fence of their own on a clock branch of their own, hold swap after the ECO round's route, constraint views of both grades; same footprint, pins, function and latency; new layout, abstract, timing models and spare list |
-| 1.3.1 | the commit of r16's record | r16 (`runs/r16_reset_repair.rst`); release run not made | reset outcomes at the ports repaired (AHB transfer in a fabric reset waits, first configuration and status copies taken after a reset of either domain, power-up clear from the fabric's copy of the core reset); stage table of every encode and search stage; every east group on a clock branch of one to four buffers; setup swap of hold cells after the ECO round's route; same footprint, pins and latency; new layout, abstract, timing models and spare list; scan chain 7 of 718 flops |
+| 1.3.1 | 3f3e219 | r16 (`runs/r16_reset_repair.rst`); release run not made | reset outcomes at the ports repaired (AHB transfer in a fabric reset waits, first configuration and status copies taken after a reset of either domain, power-up clear from the fabric's copy of the core reset); stage table of every encode and search stage; every east group on a clock branch of one to four buffers; setup swap of hold cells after the ECO round's route; same footprint, pins and latency; new layout, abstract, timing models and spare list; scan chain 7 of 718 flops |
 
 An earlier release is rebuilt from its own commit. In a clean clone placed
 beside the locked files, `git checkout COMMIT` and one
@@ -191,8 +192,8 @@ ECO round: -67.2 ps), each with its cause in `runs/r12_speed_grade.rst`.
 The targets of release 1.3.1 are given in the following table with the
 figures of release 1.3 beside them. The 1.3.1 figures come from run r16,
 whose database was signed off at both levels with `--record` at commit
-602fa36 (`runs/r16/signoff_summary.txt`); rows that name a script come from
-the project's own scripts on that database.
+602fa36 and recorded at 3f3e219 (`runs/r16/signoff_summary.txt`); rows that
+name a script come from the project's own scripts on that database.
 
 | Figure | Release 1.3 (runs r14, r15) | Target of 1.3.1 | Release 1.3.1 (run r16) | Met |
 |---|---|---|---|---|
