@@ -10,9 +10,9 @@ module shp_reset_tb;
   localparam int USER_BITS = 15 * LANES;
   localparam int CELL_BITS = 16 * LANES;
 
-  // Minimum reset lengths, in cycles of each clock
-  localparam int CORE_RESET = 16;
-  localparam int FAB_RESET  = 4;
+  // Minimum core reset in cycles, and the shortest fabric reset at power-up
+  localparam int  CORE_RESET  = 16;
+  localparam real FAB_RESET_NS = 16.0;
 
   // --------------------------------------------------------------------------
   // Clocks and design
@@ -176,7 +176,7 @@ module shp_reset_tb;
         core_rst_n = 1'b1;
       end
       begin
-        repeat (FAB_RESET) @(negedge fab_clk);
+        #(FAB_RESET_NS);
         fab_rst_n = 1'b1;
       end
     join

@@ -297,9 +297,9 @@ Open and known weaknesses:
   `hready` taken from `hreadyout`, the slave cannot tell a stalled transfer
   from one that a master presented, so the clear cannot spare it. At
   power-up `fab_rst_n` must stay low until at least 16 ns after `core_rst_n`
-  falls. The four-state reset simulation holds `fab_rst_n` for 10 ns and
-  passes because the copy of the core reset reaches the AHB slave 7.8 ns
-  after the start there; it does not test the 16 ns rule at its worst.
+  falls. The four-state reset simulation releases `fab_rst_n` exactly 16 ns
+  after the start and passes. With the power-up clear taken out of a copy of
+  the RTL it fails with `hreadyout` unknown from 16.6 ns on.
 - Mutant 30 of the 1.3.1 RTL (`u_core_reset_fab_sync.stage2_q` stuck at 1)
   survives the sign-off command's mutant check, which runs the locked bench
   only. `tests/outcomes` catches what it does, but cannot serve the check as
