@@ -120,7 +120,7 @@ include flow/backend.mk
 SIGNOFF       ?= signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: model-test lane-test reset-sim grade-test outcome-test bench ci
+.PHONY: model-test lane-test reset-sim grade-test outcome-test both-resets-test bench ci
 
 model-test:
 	python3 -m pytest -q model
@@ -139,6 +139,10 @@ grade-test:
 # Outcomes of the resets at the ports, both grades, 8 and 7 lanes
 outcome-test:
 	bash tests/outcomes/run.sh
+
+# AHB transfers under a fabric reset and under both resets, at the ports only
+both-resets-test:
+	bash tests/both_resets/run.sh
 
 bench:
 	$(SIGNOFF) run signoff/shp_1100.toml --only lock,design,bench --out build/signoff/bench_1100 -j $(SIGNOFF_CORES)

@@ -34,6 +34,7 @@ step lane       bash tests/lane/run.sh
 step reset_x    bash tests/reset/run.sh
 step grade      bash tests/grade/run.sh
 step outcomes   bash tests/outcomes/run.sh
+step both_resets bash tests/both_resets/run.sh
 
 # ----------------------------------------------------------------------------
 # Sign-off: lock, design, bench, coverage, mutants

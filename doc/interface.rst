@@ -330,7 +330,7 @@ fabric reset, AHB        the master keeps the bus idle while ``fab_rst_n`` is lo
 fabric reset, first AHB  a transfer whose address phase is sampled at the first or second ``fab_clk`` edge after ``fab_rst_n`` rises is captured. Its data phase has two or one wait states, one more if the synchronizer resolves late, until the register file has left reset, and then completes, so no write is lost. One sampled at the third edge has none
 fabric reset, core       the core's shadow ``ENABLE`` clears, so the core accepts the rest of the group being filled and then holds ``wr_ready`` at 0. No beat 0 is accepted later than three ``core_clk`` cycles after the fabric logic has entered reset. Groups in flight complete with the table and lane enables that they took. The counters are not cleared
 after a fabric reset     ``ENABLE`` is 0 until it is written again. A group that takes its configuration after the shadow has been reloaded uses the reset values (tables 0, every lane enabled)
-both resets together     every outcome above applies. No configuration copy taken before the core reset ends is loaded after it, so from three ``core_clk`` cycles after the fabric logic has entered reset, as in the row "fabric reset, core", no beat 0 is accepted until ``ENABLE`` is written, whenever the core reset ends. While ``fab_rst_n`` is low and the core logic is in reset, as at power-up, the AHB slave clears its transfer state, so a transfer presented all the same completes at once and has no effect
+both resets together     every outcome above applies. No configuration copy taken before the core reset ends is loaded after it, so from three ``core_clk`` cycles after the fabric logic has entered reset, as in the row "fabric reset, core", no beat 0 is accepted until ``ENABLE`` is written, whenever the core reset ends. While ``fab_rst_n`` is low and the core logic is in reset, as at power-up, the AHB slave clears its transfer state, so a transfer presented all the same completes at once and has no effect. The slave takes the core reset through a synchronizer of its own, up to three ``fab_clk`` cycles after the core logic enters or leaves reset. In those cycles after the entry a transfer can wait before it completes with no effect, and in those after the release it can complete at once with no effect
 =======================  ========================================================================================================
 
 9. Requests that meet

@@ -229,6 +229,23 @@ behaves as the mutant does, it failed with "hreadyout is not 1 at the end of
 the power-up fabric reset", and the write landed. That bench cannot serve the
 mutant check as an extra bench, because it sets the start state and reads a
 counter by hierarchical names that the check's flat mutant design does not
-have (the check stopped with "Can't find definition of 'u_cfg'"). The
-mutant therefore stays a survivor of the check, and ``tests/outcomes`` runs in
-CI and in ``make signoff``.
+have (the check stopped with "Can't find definition of 'u_cfg'").
+
+The port-only bench ``tests/both_resets`` serves the check as an extra bench
+(``signoff/shp_common.toml``). It presents AHB transfers while both resets
+are low, which must complete at once with no effect, and the mutant makes
+them wait and land. The mutation run at level ``shp_1100`` with it
+(``--only lock,design,bench,coverage,mutants -j 6``, the RTL of d834835)
+caught mutant 30 in that bench, with 17 of 337 checks failed, and left
+survivors 9 and 24:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 96 s
+           note: all: 90.0% by the design's own bench alone, which is what binds at a release
+           note: survivor 9 (all): rtl/shp_bmu.sv:31: bit 5 of a constant inverted in 'cost_table_q <= '0;', ...
+           note: survivor 24 (all): rtl/shp_acs.sv:95: g_lane[2].u_acs.state_unit[4].start_decision stuck at 0
+   30,all,caught,shp_both_resets_tb.default,rtl/shp_sync.sv:16: u_core_reset_fab_sync.stage2_q stuck at 1
+
+An extra bench does not count at a release, so a release run still reports
+mutant 30 as a survivor of the locked bench.

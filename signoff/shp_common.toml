@@ -42,6 +42,17 @@ name  = "fakeram_256x128"
 model = ["tb/fakeram_256x128.sv"]
 
 # ----------------------------------------------------------------------------
+# Extra bench
+# ----------------------------------------------------------------------------
+
+# AHB transfers under a fabric reset and under both resets, at the ports only
+[[extra_bench]]
+top       = "shp_both_resets_tb"
+files     = ["tests/both_resets/shp_both_resets_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = [""]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

@@ -301,9 +301,15 @@ Open and known weaknesses:
   after the start and passes. With the power-up clear taken out of a copy of
   the RTL it fails with `hreadyout` unknown from 16.6 ns on.
 - Mutant 30 of the 1.3.1 RTL (`u_core_reset_fab_sync.stage2_q` stuck at 1)
-  survives the sign-off command's mutant check, which runs the locked bench
-  only. `tests/outcomes` catches what it does, but cannot serve the check as
-  an extra bench (`runs/mutant_assertions.rst`, section 8).
+  survives the locked bench, which alone counts at a release. The port-only
+  bench `tests/both_resets`, an extra bench of the mutant check, catches it
+  (`runs/mutant_assertions.rst`, section 8).
+- The AHB slave takes the core reset through a synchronizer of its own. For
+  up to three `fab_clk` cycles after the core logic enters or leaves reset
+  while `fab_rst_n` is low, a transfer can therefore wait before it completes
+  with no effect, or complete at once with no effect where it would
+  otherwise wait and land. *shp_top Interface*, section 8.2, states this
+  window, and `tests/both_resets` keeps its transfers out of it.
 - The trial metal-only ECO was not made on the 1.3 or the 1.3.1 layout. The
   trial change of 1.3 and its scripts stay in `tests/eco/` outside the build
   and CI and run at commit 90b8bb1; there, trial t6 on the 1.3 database
@@ -359,6 +365,7 @@ with a checkpoint database each, driven by `make` at a pinned 8 threads:
     make signoff                         # all of the above, the sign-off command, own scripts, view check
     make grade-test                      # resets and configuration at 909 ps and 1,000 ps against a 2.5 ns fabric
     make outcome-test                    # reset outcomes at the ports: AHB in reset, first copies, power-up
+    make both-resets-test                # AHB transfers under a fabric reset and under both resets, ports only
     make ci                              # the test command: every landing's checks
 
 A metal-only ECO on a released layout is one `make meco` in a build folder of
@@ -385,8 +392,9 @@ since the sign-off command will not record in a release run.
 Each stage depends on a hash of its scripts, settings and sources, so a stage
 is made again only when the content of its inputs changes. `make ci` runs the
 model tests, the lane unit test, the four-state reset simulation, the
-directed tests at the grade's clocks (`make grade-test`) and of the reset
-outcomes (`make outcome-test`),
+directed tests at the grade's clocks (`make grade-test`), of the reset
+outcomes (`make outcome-test`) and of AHB transfers under both resets
+(`make both-resets-test`),
 `signoff run --only lock,design,bench,coverage,mutants` at level `shp_1100`
 and `--only lock,design,bench` at level `shp`, the flow through global
 placement, the floorplan check and `signoff run --early` at level
@@ -410,7 +418,7 @@ signs off the same database at both levels, `shp_1100` first.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level bench, its reference model and AHB master, the SRAM model (locked), pending list |
 | `model/` | Python reference model and its tests |
-| `tests/` | vector file and generator, lane unit test, reset, grade, reset outcome and scan simulations, planted faults, the trial ECO of release 1.3 (`tests/eco/`, run at commit 90b8bb1) |
+| `tests/` | vector file and generator, lane unit test, reset, grade, reset outcome, both-resets and scan simulations, planted faults, the trial ECO of release 1.3 (`tests/eco/`, run at commit 90b8bb1) |
 | `constraints/` | `func.sdc`, `shift.sdc` |
 | `flow/` | one script per stage, `settings.tcl` by stage |
 | `scripts/` | the project's own measurements |
