@@ -34,7 +34,8 @@ clean checkout, and the views with them. Figures marked "run r14" belong to
 release 1.3, whose layout run r14 built and signed off at both grades
 (section 1.3), and which the release run r15 of commit ed97727 rebuilt from a
 clean checkout. Figures marked "run r16" belong to release 1.3.1, whose
-layout run r16 built and signed off at both grades (section 1.4). Figures
+layout run r16 built and signed off at both grades (section 1.4), and which
+the release run r17 of commit 3f3e219 rebuilt from a clean checkout. Figures
 marked "run r4" or "models 1.0.1" belong to release 1.0.1, whose layout is
 that of run r4.
 

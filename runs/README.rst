@@ -54,6 +54,7 @@ t6     12_meco     not run       not run     not run    0         65 [3]     not
 r15    11_eco      +32.7         0           +8.7       0         0          6,183 um2   ``r15_release.rst``
 r16a   7_cts       -134.2 [2]    -261.0      -81.0 [2]  not run   not run    not run     ``r16_reset_repair.rst``
 r16    11_eco      +7.3          0           +9.1       0         0          6,200 um2   ``r16_reset_repair.rst``
+r17    11_eco      +7.3          0           +9.1       0         0          6,200 um2   ``r17_release.rst``
 =====  ==========  ============  ==========  =========  ========  =========  ==========  ==========================
 
 [1] With ideal clocks, before the clock tree.
@@ -133,7 +134,12 @@ into the fabric by a synchronizer of its own, a new east branch at the tree
 stage, a setup swap after the ECO round's route and a tighter spare cover,
 and was signed off at both levels with ``--record``: SIGNOFF PASS at
 ``shp_1100`` (figures above, 909 ps) and at ``shp`` (+98.3 ps at 1,000 ps),
-every project script passing (``r16_reset_repair.rst`` and ``r16/``).
+every project script passing (``r16_reset_repair.rst`` and ``r16/``). Run
+r17 is the release run of 1.3.1, one ``make signoff`` with the release bars
+in a clean checkout of 3f3e219. It gave SIGNOFF PASS at both levels, passed
+every project script, and rebuilt the DEF, netlist, parasitics, GDS records
+and views of r16, whose stages had been repeated by hand
+(``r17_release.rst`` and ``r17/``).
 
 The timing models of release 1.0.1 were derived on the r4 database in the
 working build, which no flow stage rebuilt, and checked against it at every

@@ -26,10 +26,10 @@ The releases are given in the following table, each with the run that
 signed it off. Release 1.0 was built at e35c275 and signed off at 709a4dd,
 one commit later, as `runs/r4_release.rst` records. Releases 1.0.1, 1.1,
 1.2 and 1.3 were built and signed off by one command at their own commits.
-Release 1.3.1 is made at commit 3f3e219, whose flow, constraints and RTL
-are those of design commit f1e8f33 and whose views are those of 602fa36. Run
-r16 built its layout and signed it off at both levels with `--record`, and
-its release run has not been made.
+Release 1.3.1 is commit 3f3e219, whose flow, constraints and RTL are those
+of design commit f1e8f33 and whose views are those of 602fa36. Run r16 built
+its layout and signed it off at both levels with `--record`, and the release
+run r17 rebuilt and signed it off.
 
 | Release | Commit | Run | Change |
 |---|---|---|---|
@@ -38,7 +38,7 @@ its release run has not been made.
 | 1.1 | f6a0e55 | r8 (`runs/r8_release.rst`) | area and power recovery in the same footprint and pins: SRAM clocks gated, delay target on the branch-cost cone only, no gain buffering, scan chains stitched by clock leaf, port skew met by the clock tree stage; new layout, abstract and timing models |
 | 1.2 | 21e3625 | r11 (`runs/r11_release.rst`) | 65 spare cell clusters (975 cells, 1.62 % of the cell area) placed by a flow step of their own, the metal-only ECO stage `make meco` and its trial, hold of at least +6 ps (+8.8 ps), an assertion behind the SRAM clock gate; same footprint, pins and function; new layout, abstract, timing models and spare list |
 | 1.3 | ed97727 | r15 (`runs/r15_release.rst`) | 1.1 GHz grade (level `shp_1100`, 909 ps) and the 1.0 GHz grade (level `shp`) from one layout: coded branch cost (43,129 synthesized cells), east port registers in a fence of their own on a clock branch of their own, hold swap after the ECO round's route, constraint views of both grades; same footprint, pins, function and latency; new layout, abstract, timing models and spare list |
-| 1.3.1 | 3f3e219 | r16 (`runs/r16_reset_repair.rst`); release run not made | reset outcomes at the ports repaired (AHB transfer in a fabric reset waits, first configuration and status copies taken after a reset of either domain, power-up clear from the fabric's copy of the core reset); stage table of every encode and search stage; every east group on a clock branch of one to four buffers; setup swap of hold cells after the ECO round's route; same footprint, pins and latency; new layout, abstract, timing models and spare list; scan chain 7 of 718 flops |
+| 1.3.1 | 3f3e219 | r17 (`runs/r17_release.rst`), layout of r16 (`runs/r16_reset_repair.rst`) | reset outcomes at the ports repaired (AHB transfer in a fabric reset waits, first configuration and status copies taken after a reset of either domain, power-up clear from the fabric's copy of the core reset); stage table of every encode and search stage; every east group on a clock branch of one to four buffers; setup swap of hold cells after the ECO round's route; same footprint, pins and latency; new layout, abstract, timing models and spare list; scan chain 7 of 718 flops |
 
 An earlier release is rebuilt from its own commit. In a clean clone placed
 beside the locked files, `git checkout COMMIT` and one
@@ -47,7 +47,8 @@ committed files and sign them off. The release run of 1.0.1 rebuilt every checkp
 (`runs/r5_release.rst`), and that of 1.1 rebuilt the layout, netlist,
 parasitics and views of run r7 (`runs/r8_release.rst`), that of 1.2
 every database of run r9 byte for byte, and its views (`runs/r11_release.rst`),
-and that of 1.3 the layout and views of run r14 (`runs/r15_release.rst`).
+that of 1.3 the layout and views of run r14 (`runs/r15_release.rst`), and
+that of 1.3.1 the layout and views of run r16 (`runs/r17_release.rst`).
 
 Release 1.2 is commit 21e3625, whose flow, constraints, RTL and views are
 those of e316643 (design commit 7161c83). Run r9 built its layout, run r9b
@@ -70,6 +71,15 @@ ed97727 beside the locked files, gave SIGNOFF PASS at levels `shp_1100` and
 database of run r14 from the tree stage on byte for byte, and the views; its
 detailed placement gave one cell another orientation, which the tree stage
 gives back (`runs/r15_release.rst`).
+
+The release run of 1.3.1, r17, was one uninterrupted
+`make signoff SIGNOFF_FLAGS=--release` in a clean clone of 3f3e219 beside the
+locked files. It gave SIGNOFF PASS at levels `shp_1100` and `shp` with every
+project script passing in 115 minutes. Its DEF, netlist, parasitics, GDS
+records, scan chains and views equal those of run r16, whose stages had been
+repeated by hand. Two cells of its detailed placement take each other's
+orientation, which the tree stage gives back, and its databases from the
+global route on differ from r16's in bytes only (`runs/r17_release.rst`).
 
 Releases 1.1, 1.2, 1.3 and 1.3.1 keep the die, the outline and every pin of 1.0.1,
 so a chip that integrated 1.0.1 takes them with no floorplan change. `flow/pins.tcl`
@@ -193,7 +203,9 @@ The targets of release 1.3.1 are given in the following table with the
 figures of release 1.3 beside them. The 1.3.1 figures come from run r16,
 whose database was signed off at both levels with `--record` at commit
 602fa36 and recorded at 3f3e219 (`runs/r16/signoff_summary.txt`); rows that
-name a script come from the project's own scripts on that database.
+name a script come from the project's own scripts on that database. The
+release run r17 of 3f3e219 rebuilt that layout and gave the same figures
+(`runs/r17_release.rst`, section 3).
 
 | Figure | Release 1.3 (runs r14, r15) | Target of 1.3.1 | Release 1.3.1 (run r16) | Met |
 |---|---|---|---|---|
@@ -260,13 +272,17 @@ both.
 ## What is closed and what is open
 
 Levels `shp_1100` and `shp` are released as 1.3 (commit ed97727, release run
-r15). Release 1.3.1 is made: its layout, run r16, gives SIGNOFF PASS at both
-levels with the lock check, and every project script passes on it, the view
-check, the spare report, the comparison of the abstract with 1.0.1 and the
-new reset outcome test among them. Its release run, one
-`make signoff SIGNOFF_FLAGS=--release` in a clean clone, has not been made,
-so 1.3.1 is not yet released. Releases 1.2 and 1.3 are rebuilt from their own
-commits.
+r15) and as 1.3.1 (commit 3f3e219, release run r17). The release run of
+1.3.1 gives SIGNOFF PASS at both levels with the lock check and the release
+bars, and every project script passes on its database, the view check, the
+spare report, the comparison of the abstract with 1.0.1 and the reset
+outcome test among them. Releases 1.2, 1.3 and 1.3.1 are rebuilt from their
+own commits. The commits after 3f3e219 change tests, scripts, run records
+and documents only, so the design commit stays f1e8f33 and every figure of
+this README is that of 3f3e219 (runs r16 and r17). Two tests came after the
+release run and were run on their own: `tests/both_resets`, an extra bench
+of the mutant check, and the four-state reset simulation with `fab_rst_n`
+released at the 16 ns of the power-up rule.
 
 Closed: specification and interface documents, reference model, RTL,
 self-checking bench, constraints by mode and grade, the flow to GDS with a
@@ -284,7 +300,6 @@ assertion failing (`runs/sram_gate_assertion.rst`).
 
 Open and known weaknesses:
 
-- The release run of 1.3.1 has not been made.
 - Setup at 909 ps is +7.3 ps, under the +20 ps goal of release 1.3 (+32.7 ps
   there). The east inputs carry two hold delay cells each from the ECO
   round's repair ahead of its route, and +37 ps of hold at FF where +9 ps is
