@@ -25,7 +25,8 @@ band, the survivor column and the east ports.
 The releases are given in the following table, each with the run that
 signed it off. Release 1.0 was built at e35c275 and signed off at 709a4dd,
 one commit later, as `runs/r4_release.rst` records. Releases 1.0.1, 1.1,
-1.2 and 1.3 were built and signed off by one command at their own commits.
+1.2, 1.3 and 1.3.1 were built and signed off by one command at their own
+commits.
 Release 1.3.1 is commit 3f3e219, whose flow, constraints and RTL are those
 of design commit f1e8f33 and whose views are those of 602fa36. Run r16 built
 its layout and signed it off at both levels with `--record`, and the release
@@ -403,6 +404,9 @@ A release is one `make signoff SIGNOFF_FLAGS=--release` from a clean
 checkout. A change that moves the signed-off figures first needs a run of
 its own with `SIGNOFF_FLAGS=--record` and a commit of `runs/signoff.csv`,
 since the sign-off command will not record in a release run.
+`scripts/compare_builds.sh OLD NEW` compares the checkpoints and views of
+two build folders, the SPEF without its date line and the GDS record by
+record without its dates (`scripts/gds_compare.py`).
 `build/` is a work folder, and every result is rebuilt from committed files.
 Each stage depends on a hash of its scripts, settings and sources, so a stage
 is made again only when the content of its inputs changes. `make ci` runs the
