@@ -59,6 +59,7 @@ run scan_flush        scripts/scan_flush.sh "$odb" "$build_dir/scan_chains.txt"
 run reset_x           bash tests/reset/run.sh
 run grade             bash tests/grade/run.sh
 run outcomes          bash tests/outcomes/run.sh
+run refusal           bash tests/refusal/run.sh
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -58,29 +58,31 @@ module shp_ahb_regs #(
   logic [11:2] word_address_next;
   logic        unused_htrans;
 
-  assign active_next       = hready ? (hsel & htrans[1]) : active_q;
+  // The fabric reset pin as sampled at the last edge. Both resets hold, as
+  // the slave's own registers see them, while it is low and the fabric's copy
+  // of the core reset pin is asserted.
+  logic pin_rst_n_q;
+  logic both_in_reset;
+
+  always_ff @(posedge clk) begin
+    pin_rst_n_q <= fab_pin_rst_n;
+  end
+
+  assign both_in_reset = ~pin_rst_n_q & ~core_rst_n;
+
+  // While both resets hold, a data phase ends at the next edge: a waiting
+  // transfer is refused with the ERROR response below, and a stall that a
+  // random power-up state left without a transfer ends idle. A transfer
+  // sampled at that edge is kept and refused in turn.
+  assign active_next       = hready ? (hsel & htrans[1]) : (active_q & ~both_in_reset);
   assign write_next        = hready ? hwrite : write_q;
   assign word_address_next = hready ? haddr[11:2] : address_q[11:2];
 
   // only NONSEQ and SEQ against IDLE and BUSY matter
   assign unused_htrans = htrans[0];
 
-  // From a random power-up state the transfer flag and the stall could hold
-  // each other when hready is taken from hreadyout. Both are cleared while
-  // fab_rst_n is low and the core logic is in reset, as at power-up. The
-  // master keeps the bus idle then, so neither flop changes when the pin is
-  // released. A fabric reset alone leaves them to the transfer that meets it,
-  // which waits.
-  logic power_up_clear;
-
-  assign power_up_clear = ~fab_pin_rst_n & ~core_rst_n;
-
   always_ff @(posedge clk) begin
-    if (power_up_clear) begin
-      active_q <= 1'b0;
-    end else if (hready) begin
-      active_q <= hsel & htrans[1];
-    end
+    active_q <= active_next;
   end
 
   always_ff @(posedge clk) begin
@@ -103,11 +105,21 @@ module shp_ahb_regs #(
   logic hreadyout_q;
 
   always_ff @(posedge clk) begin
-    if (power_up_clear) begin
-      hreadyout_q <= 1'b1;
-    end else begin
-      hreadyout_q <= ~(active_next & (~rst_n | ~fab_pin_rst_n));
-    end
+    hreadyout_q <= ~(active_next & (~rst_n | ~fab_pin_rst_n));
+  end
+
+  // A data phase that waits while both resets hold gets the two-cycle ERROR
+  // response: hresp rises in its waiting cycle, with hreadyout low, and stays
+  // high in the next, in which hreadyout is high and the phase ends. The
+  // transfer has no effect, since the file writes only when hreadyout is
+  // high with the transfer still active.
+  logic refuse;
+  logic error_q;
+
+  assign refuse = both_in_reset & active_q & ~hreadyout_q;
+
+  always_ff @(posedge clk) begin
+    error_q <= refuse;
   end
 
   logic       write_done;
@@ -223,7 +235,7 @@ module shp_ahb_regs #(
   end
 
   assign hreadyout = hreadyout_q;
-  assign hresp     = 1'b0;
+  assign hresp     = refuse | error_q;
   assign hrdata    = hrdata_q;
 
   // --------------------------------------------------------------------------

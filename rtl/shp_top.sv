@@ -92,10 +92,12 @@ module shp_top #(
     .q   (fab_rst_core_n)
   );
 
-  // core reset seen by the AHB slave
+  // Core reset pin seen by the AHB slave, through a synchronizer of its own.
+  // It is taken from the pin, not from the core's synchronized reset, so that
+  // the slave sees both resets two fabric edges after the pins fall.
   shp_sync u_core_reset_fab_sync (
     .clk (fab_clk),
-    .d   (core_rst_sync_n),
+    .d   (core_rst_n),
     .q   (core_rst_fab_n)
   );
 

@@ -76,11 +76,6 @@ what   = "unread_input"
 names  = ["htrans[0]"]
 reason = "the slave treats SEQ like NONSEQ and BUSY like IDLE, so only htrans[1] decides"
 
-[[allow]]
-what   = "constant_output"
-names  = ["hresp"]
-reason = "every transfer completes with OKAY; the slave has no error response"
-
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
@@ -88,9 +83,9 @@ reason = "every transfer completes with OKAY; the slave has no error response"
 [[crossing]]
 scheme = "other"
 from   = ["fab_rst_n"]
-to     = ["u_ahb_regs.active_q", "u_ahb_regs.hreadyout_q"]
+to     = ["u_ahb_regs.hreadyout_q", "u_ahb_regs.pin_rst_n_q"]
 modes  = ["func"]
-reason = "the raw fabric reset clears the AHB transfer flag and stall while the core logic is in reset too, as at power-up; the master keeps the bus idle then, so D equals Q when the pin is released. It also stalls a data phase two edges ahead of the synchronized reset, and a late sample adds or drops a wait state that the synchronized reset gives as well"
+reason = "the raw fabric reset pin stalls a data phase two edges ahead of the synchronized reset, and a late sample adds or drops a wait state that the synchronized reset gives as well; its one-edge sample marks both resets for the AHB slave's ERROR response, and a late sample moves that response by one edge while the transfer waits, so that it still has no effect"
 
 [[crossing]]
 scheme = "other"
@@ -103,12 +98,7 @@ reason = "the fabric pin sets the status acknowledge at the first edge that samp
 scheme = "reset"
 from   = ["core_rst_n", "fab_rst_n"]
 modes  = ["func"]
-reason = "reset ports, asynchronous at the pins, each through a two-stage reset synchronizer in its own domain"
-
-[[crossing]]
-scheme = "reset"
-from   = ["u_core_reset_sync.stage2_q"]
-reason = "the core's synchronized reset enters the fabric through its own two-stage synchronizer and clears the AHB transfer flag and stall at power-up"
+reason = "reset ports, asynchronous at the pins, each through a two-stage reset synchronizer in its own domain; the core reset pin also through a two-stage synchronizer in the fabric domain, the AHB slave's copy"
 
 [[crossing]]
 scheme = "reset"
