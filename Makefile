@@ -120,7 +120,7 @@ include flow/backend.mk
 SIGNOFF       ?= signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: model-test lane-test reset-sim grade-test outcome-test both-resets-test bench ci
+.PHONY: model-test lane-test reset-sim grade-test outcome-test both-resets-test refusal-test bench ci
 
 model-test:
 	python3 -m pytest -q model
@@ -143,6 +143,10 @@ outcome-test:
 # AHB transfers under a fabric reset and under both resets, at the ports only
 both-resets-test:
 	bash tests/both_resets/run.sh
+
+# AHB writes that meet both resets, refused or landed, never lost with OKAY
+refusal-test:
+	bash tests/refusal/run.sh
 
 bench:
 	$(SIGNOFF) run signoff/shp_1100.toml --only lock,design,bench --out build/signoff/bench_1100 -j $(SIGNOFF_CORES)

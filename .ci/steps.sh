@@ -35,6 +35,7 @@ step reset_x    bash tests/reset/run.sh
 step grade      bash tests/grade/run.sh
 step outcomes   bash tests/outcomes/run.sh
 step both_resets bash tests/both_resets/run.sh
+step refusal    bash tests/refusal/run.sh
 
 # ----------------------------------------------------------------------------
 # Sign-off: lock, design, bench, coverage, mutants

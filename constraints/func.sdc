@@ -88,23 +88,21 @@ set_port_budget fab_clk 1250 {h*}
 # Resets and scan ports
 # ----------------------------------------------------------------------------
 
-set core_test_ports {core_rst_n scan_en scan_mode}
+set core_test_ports {scan_en scan_mode}
 foreach chain {0 1 2 3 4 5 6} {
     lappend core_test_ports scan_in[$chain] scan_out[$chain]
 }
 set_port_budget core_clk 500  $core_test_ports
 set_port_budget fab_clk  1250 {fab_rst_n scan_in[7] scan_out[7]}
 
-# The core reset pin is also read by a synchronizer in the fabric domain, the
-# AHB slave's copy. That reader sees the pin against its own clock, with the
-# fabric's budget of 1,250 ps, 50 % of the period.
-set_input_delay {*}[at_mean_arrival fab_clk] -add_delay -max 1250 [get_ports core_rst_n]
-set_input_delay {*}[at_mean_arrival fab_clk] -add_delay -min 0 [get_ports core_rst_n]
-# Each delay stands for the launch that one domain sees, so a path from one
-# clock's delay to the other clock's registers is no real path.
-set_false_path -from [get_clocks core_clk] -through [get_ports core_rst_n] -to [get_clocks fab_clk]
-# The same for the fabric delay into the core's own reset synchronizer.
-set_false_path -from [get_clocks fab_clk] -through [get_ports core_rst_n] -to [get_clocks core_clk]
+# core_rst_n feeds a synchronizer in each domain, the core's own and the AHB
+# slave's copy, so it is an asynchronous input. It starts at the core clock's
+# ideal edge, and its wire to each first stage is bounded to half a core
+# period instead of a port budget.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_max_delay 500 -ignore_clock_latency -from [get_ports core_rst_n]
+# No hold relation exists for an asynchronous input.
+set_false_path -hold -from [get_ports core_rst_n]
 
 # ----------------------------------------------------------------------------
 # Clock domain crossings

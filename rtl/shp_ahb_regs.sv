@@ -64,6 +64,9 @@ module shp_ahb_regs #(
   logic pin_rst_n_q;
   logic both_in_reset;
 
+  // Kept apart from the fabric reset synchronizer's first stage, which
+  // samples the same pin and must feed nothing but its second stage
+  (* keep *)
   always_ff @(posedge clk) begin
     pin_rst_n_q <= fab_pin_rst_n;
   end

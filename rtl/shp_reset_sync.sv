@@ -14,6 +14,8 @@ module shp_reset_sync (
   logic stage1_q;
   logic stage2_q;
 
+  // Never merged with another flop that samples the same pin
+  (* keep *)
   always_ff @(posedge clk) begin
     stage1_q <= rst_n_in;
     stage2_q <= stage1_q;

@@ -83,12 +83,6 @@ module shp_both_resets_tb;
     join_none
   end
 
-  longint fab_edge = 0;
-
-  always @(posedge fab_clk) begin
-    fab_edge <= fab_edge + 1;
-  end
-
   // --------------------------------------------------------------------------
   // Design
   // --------------------------------------------------------------------------
@@ -168,6 +162,8 @@ module shp_both_resets_tb;
   // Checks
   // --------------------------------------------------------------------------
 
+  localparam int PRINT_LIMIT = 40;
+
   int failures = 0;
   int checks   = 0;
 
@@ -175,15 +171,11 @@ module shp_both_resets_tb;
     checks = checks + 1;
     if (!passed) begin
       failures = failures + 1;
-      $display("BENCH FAIL %s: %s (%0.3f ns)", name, detail, $realtime);
+      if (failures <= PRINT_LIMIT) begin
+        $display("BENCH FAIL %s: %s (%0.3f ns)", name, detail, $realtime);
+      end
     end
   endfunction
-
-  always @(negedge fab_clk) begin
-    if (hresp !== 1'b0) begin
-      check(1'b0, "hresp", $sformatf("hresp is %b", hresp));
-    end
-  end
 
   initial begin
     #(time_limit);
@@ -192,17 +184,83 @@ module shp_both_resets_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Both resets as the slave sees them
+  // --------------------------------------------------------------------------
+
+  // Cycle k runs from rising edge k to edge k + 1. The slave sees both resets
+  // in it when fab_rst_n was low at edge k and its copy of core_rst_n is
+  // asserted. That copy is the pin at edge k - 1, or at edge k - 2 when the
+  // synchronizer resolves late, so the cycle is marked sure when both samples
+  // are low and possible when one is. The copy is unknown before the pin has
+  // been sampled twice.
+  localparam int CYCLE_LIMIT = 16384;
+
+  longint fab_edge          = 0;
+  longint first_sure        = -1;
+  logic   core_low_previous = 1'b0;
+  logic   core_low_earlier  = 1'b0;
+  bit     both_sure     [CYCLE_LIMIT];
+  bit     both_possible [CYCLE_LIMIT];
+
+  function automatic logic sure_at(input longint cycle);
+    return (cycle >= 0 && cycle < CYCLE_LIMIT) ? both_sure[cycle] : 1'b0;
+  endfunction
+
+  function automatic logic possible_at(input longint cycle);
+    return (cycle >= 0 && cycle < CYCLE_LIMIT) ? both_possible[cycle] : 1'b1;
+  endfunction
+
+  // Outside data phases hreadyout must be 1 and hresp 0. A random power-up
+  // state can hold hresp at 1 for two cycles after the slave first sees both
+  // resets, so the first cycles are left unchecked.
+  logic in_data_phase = 1'b0;
+  logic sampled_hreadyout;
+  logic sampled_hresp;
+
+  always @(negedge fab_clk) begin
+    sampled_hreadyout = hreadyout;
+    sampled_hresp     = hresp;
+  end
+
+  always @(posedge fab_clk) begin
+    logic sure;
+    logic possible;
+
+    if (fab_edge > 0 && !in_data_phase && first_sure >= 0 && fab_edge >= first_sure + 2) begin
+      check(sampled_hreadyout === 1'b1, "idle hreadyout",
+            $sformatf("hreadyout is %b in cycle %0d without a data phase", sampled_hreadyout, fab_edge));
+      check(sampled_hresp === 1'b0, "idle hresp",
+            $sformatf("hresp is %b in cycle %0d without a data phase", sampled_hresp, fab_edge));
+    end
+
+    fab_edge = fab_edge + 1;
+    sure     = !fab_rst_n && fab_edge >= 3 && core_low_previous && core_low_earlier;
+    possible = !fab_rst_n && (fab_edge < 3 || core_low_previous || core_low_earlier);
+    if (fab_edge < CYCLE_LIMIT) begin
+      both_sure[fab_edge]     = sure;
+      both_possible[fab_edge] = possible;
+    end
+    if (sure && first_sure < 0) begin
+      first_sure = fab_edge;
+    end
+    core_low_earlier  = core_low_previous;
+    core_low_previous = !core_rst_n;
+  end
+
+  // --------------------------------------------------------------------------
   // Reset drivers
   // --------------------------------------------------------------------------
 
   int   core_start     = 1;
   int   core_cycles    = 0;
+  int   core_fall_edge = 0;
+  int   core_rise_edge = 0;
   int   fab_start      = 0;
   int   fab_cycles     = 0;
   logic core_busy      = 1'b0;
+  logic core_edge_busy = 1'b0;
   logic fab_busy       = 1'b0;
   real  core_fall_time = 0.0;
-  real  core_rise_time = 0.0;
   real  fab_rise_time  = 0.0;
 
   // Each pulse is counted from the falling edge of fab_clk at which its busy
@@ -215,9 +273,22 @@ module shp_both_resets_tb;
       core_fall_time = $realtime;
     end
     repeat (core_cycles) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    core_busy  = 1'b0;
+  end
+
+  // Core pulse placed by fab_clk edges, numbered from 0 after the start. The
+  // pin changes at the first falling edge of core_clk after a falling edge of
+  // fab_clk, so edge core_fall_edge is the first to sample it low and edge
+  // core_rise_edge the first to sample it high again.
+  always @(posedge core_edge_busy) begin
+    repeat (core_fall_edge) @(negedge fab_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (core_rise_edge - core_fall_edge) @(negedge fab_clk);
+    @(negedge core_clk);
     core_rst_n     = 1'b1;
-    core_rise_time = $realtime;
-    core_busy      = 1'b0;
+    core_edge_busy = 1'b0;
   end
 
   always @(posedge fab_busy) begin
@@ -239,49 +310,99 @@ module shp_both_resets_tb;
   typedef struct {
     longint      address_edge;
     longint      end_edge;
-    real         address_time;
     int          waits;
+    logic        error;
     logic [31:0] data;
   } transfer_t;
 
   task automatic idle(input int cycles);
-    for (int i = 0; i < cycles; i++) begin
-      check(hreadyout === 1'b1, "idle hreadyout", "hreadyout is not 1 on an idle bus");
-      @(negedge fab_clk);
-    end
+    repeat (cycles) @(negedge fab_clk);
   endtask
 
+  // The response is the ERROR of AHB-Lite when hresp is 1 in the last two
+  // cycles of the data phase and 0 before, and OKAY when it is 0 throughout.
+  // In every cycle in which the slave is sure to see both resets hresp must
+  // be 1, and a refusal must start in a cycle in which it may see them.
   task automatic transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
                           output transfer_t result);
+    logic   ready [WAIT_LIMIT + 1];
+    logic   resp  [WAIT_LIMIT + 1];
+    int     cycles;
+    logic   okay;
+    logic   error_form;
+    longint missed;
+    logic   missed_value;
+    string  readies;
+    string  responses;
+
     hsel   = 1'b1;
     htrans = HTRANS_NONSEQ;
     haddr  = address;
     hwrite = write;
     hsize  = 3'd2;
-    check(hreadyout === 1'b1, "idle hreadyout", "hreadyout is not 1 before an address phase");
     while (hreadyout !== 1'b1) begin
       @(negedge fab_clk);
     end
     result.address_edge = fab_edge + 1;
-    result.address_time = $realtime + fab_period / 2.0;
     @(negedge fab_clk);
 
-    hsel   = 1'b0;
-    htrans = HTRANS_IDLE;
-    hwdata = write ? data : 32'd0;
-    result.waits = 0;
-    while (hreadyout !== 1'b1) begin
-      result.waits = result.waits + 1;
-      if (result.waits > WAIT_LIMIT) begin
+    in_data_phase = 1'b1;
+    hsel          = 1'b0;
+    htrans        = HTRANS_IDLE;
+    hwdata        = write ? data : 32'd0;
+    cycles        = 0;
+    forever begin
+      ready[cycles] = hreadyout;
+      resp[cycles]  = hresp;
+      cycles        = cycles + 1;
+      if (ready[cycles - 1] === 1'b1) begin
+        break;
+      end
+      if (cycles > WAIT_LIMIT) begin
         $display("BENCH FAIL stalled bus: data phase at 0x%03h still waits after %0d cycles",
                  address, WAIT_LIMIT);
         $fatal(1, "stalled bus");
       end
       @(negedge fab_clk);
     end
+    result.waits    = cycles - 1;
     result.end_edge = fab_edge + 1;
     result.data     = hrdata;
+    result.error    = resp[cycles - 1] === 1'b1;
     @(negedge fab_clk);
+    in_data_phase = 1'b0;
+
+    okay       = 1'b1;
+    error_form = cycles >= 2 && resp[cycles - 1] === 1'b1 && resp[cycles - 2] === 1'b1;
+    missed     = -1;
+    readies    = "";
+    responses  = "";
+    for (int i = 0; i < cycles; i++) begin
+      readies   = $sformatf("%s%b", readies, ready[i]);
+      responses = $sformatf("%s%b", responses, resp[i]);
+      if (resp[i] !== 1'b0) begin
+        okay = 1'b0;
+      end
+      if (i < cycles - 2 && resp[i] !== 1'b0) begin
+        error_form = 1'b0;
+      end
+      if (missed < 0 && sure_at(result.address_edge + i) && resp[i] !== 1'b1) begin
+        missed       = result.address_edge + i;
+        missed_value = resp[i];
+      end
+    end
+
+    check(okay || error_form, "error response",
+          $sformatf("data phase at 0x%03h from edge %0d has hreadyout %s and hresp %s",
+                    address, result.address_edge, readies, responses));
+    check(missed < 0, "refusal",
+          $sformatf("data phase at 0x%03h has hresp %b in cycle %0d, where the slave sees both resets",
+                    address, missed_value, missed));
+    if (error_form) begin
+      check(possible_at(result.address_edge + cycles - 2), "refused outside both resets",
+            $sformatf("data phase at 0x%03h is refused from cycle %0d, where the slave cannot see both resets",
+                      address, result.address_edge + cycles - 2));
+    end
   endtask
 
   task automatic write_word(input logic [11:0] address, input logic [31:0] data, output transfer_t result);
@@ -292,13 +413,29 @@ module shp_both_resets_tb;
     transfer(1'b0, address, 32'd0, result);
   endtask
 
+  function automatic string outcome(input transfer_t result);
+    string response;
+    string waits;
+    response = "OKAY";
+    if (result.error) begin
+      response = "ERROR";
+    end
+    waits = $sformatf("%0d wait states", result.waits);
+    if (result.waits == 1) begin
+      waits = "1 wait state";
+    end
+    return {response, " after ", waits};
+  endfunction
+
   // Write and read back with the logic of both domains out of reset
   task automatic write_checked(input string name, input logic [11:0] address, input logic [31:0] data);
     transfer_t result;
     write_word(address, data, result);
-    check(result.waits == 0, name, $sformatf("write of 0x%03h had %0d wait states", address, result.waits));
+    check(result.waits == 0 && !result.error, name,
+          $sformatf("write of 0x%03h ended with %s", address, outcome(result)));
     read_word(address, result);
-    check(result.waits == 0, name, $sformatf("read of 0x%03h had %0d wait states", address, result.waits));
+    check(result.waits == 0 && !result.error, name,
+          $sformatf("read of 0x%03h ended with %s", address, outcome(result)));
     check(result.data === data, name,
           $sformatf("0x%03h reads 0x%08h, written 0x%08h", address, result.data, data));
   endtask
@@ -306,6 +443,24 @@ module shp_both_resets_tb;
   function automatic logic [31:0] reset_value(input logic [11:0] address);
     return (address == ADDR_LANE_EN) ? LANES_RESET : 32'd0;
   endfunction
+
+  // A write that waited under a fabric reset of low_cycles edges, numbered
+  // from start_edge, must end between edges low_cycles + 2 and + 4.
+  task automatic check_landing(input string label, input transfer_t result,
+                               input longint start_edge, input int low_cycles);
+    longint end_edge;
+    longint reset_end;
+    end_edge  = result.end_edge - start_edge - 1;
+    reset_end = longint'(low_cycles) + 2;
+    check(result.waits > 0, {label, ", write waits"},
+          $sformatf("a write presented at edge %0d completed at edge %0d with no wait state",
+                    result.address_edge - start_edge - 1, end_edge));
+    check(end_edge >= reset_end, {label, ", write waits"},
+          $sformatf("a write completed at edge %0d, the register file leaves reset at edge %0d",
+                    end_edge, reset_end));
+    check(end_edge <= reset_end + 2, {label, ", write completes"},
+          $sformatf("a write completed at edge %0d, later than edge %0d", end_edge, reset_end + 2));
+  endtask
 
   // --------------------------------------------------------------------------
   // Fabric reset alone
@@ -318,8 +473,6 @@ module shp_both_resets_tb;
     transfer_t result;
     transfer_t readback;
     longint    start_edge;
-    longint    end_edge;
-    longint    reset_end;
     string     label;
 
     label = $sformatf("fabric reset %s", name);
@@ -333,17 +486,7 @@ module shp_both_resets_tb;
     idle(write_cycle);
     write_word(ADDR_COST, COST_SECOND, result);
     wait (!fab_busy);
-    end_edge  = result.end_edge - start_edge - 1;
-    reset_end = longint'(low_cycles) + 2;
-
-    check(result.waits > 0, {label, ", write waits"},
-          $sformatf("a write presented at edge %0d completed at edge %0d with no wait state",
-                    result.address_edge - start_edge - 1, end_edge));
-    check(end_edge >= reset_end, {label, ", write waits"},
-          $sformatf("a write completed at edge %0d, the register file leaves reset at edge %0d",
-                    end_edge, reset_end));
-    check(end_edge <= reset_end + 2, {label, ", write completes"},
-          $sformatf("a write completed at edge %0d, later than edge %0d", end_edge, reset_end + 2));
+    check_landing(label, result, start_edge, low_cycles);
 
     idle(1);
     read_word(ADDR_COST, readback);
@@ -353,8 +496,9 @@ module shp_both_resets_tb;
     read_word(ADDR_LANE_EN, readback);
     check(readback.data === LANES_RESET, {label, ", reset value"},
           $sformatf("LANE_EN reads 0x%08h, reset value 0x%08h", readback.data, LANES_RESET));
-    $display("%s: write at edge %0d, %0d wait states, completed at edge %0d",
-             label, result.address_edge - start_edge - 1, result.waits, end_edge);
+    $display("%s: write at edge %0d, %s, completed at edge %0d",
+             label, result.address_edge - start_edge - 1, outcome(result),
+             result.end_edge - start_edge - 1);
     idle(4);
   endtask
 
@@ -362,24 +506,17 @@ module shp_both_resets_tb;
   // Both resets together
   // --------------------------------------------------------------------------
 
-  // A transfer is placed inside the overlap when its address phase is at
-  // least three core edges and three fabric edges after core_rst_n fell, so
-  // that the fabric's copy of the core reset is low, and its first data
-  // edge comes while fab_rst_n is low and before the core logic leaves reset.
-  function automatic void check_overlap(input string name, input transfer_t result);
-    real earliest;
-    real latest;
-    real data_time;
-    earliest  = core_fall_time + 3.0 * core_period + 3.0 * fab_period;
-    latest    = core_rise_time + 2.5 * core_period;
-    data_time = result.address_time + fab_period;
-    if (fab_rise_time < latest) begin
-      latest = fab_rise_time;
-    end
-    check(result.address_time > earliest && data_time < latest, {name, ", schedule"},
-          $sformatf("address edge %0.3f ns and data edge %0.3f ns are not inside %0.3f ns to %0.3f ns",
-                    result.address_time, data_time, earliest, latest));
-  endfunction
+  // A transfer is placed inside the overlap when the slave is sure to see
+  // both resets in its first data cycle. It must then be refused at once,
+  // with one wait state.
+  task automatic check_refused(input string label, input string kind, input transfer_t result,
+                               input logic [11:0] address);
+    check(sure_at(result.address_edge), {label, ", schedule"},
+          $sformatf("the %s of 0x%03h at edge %0d does not start where the slave sees both resets",
+                    kind, address, result.address_edge));
+    check(result.error && result.waits == 1, {label, ", ", kind, " refused"},
+          $sformatf("a %s of 0x%03h in both resets ended with %s", kind, address, outcome(result)));
+  endtask
 
   task automatic both_resets(input string name,
                              input int core_delay, input int core_length,
@@ -390,9 +527,9 @@ module shp_both_resets_tb;
     transfer_t read_result;
     transfer_t readback;
     string     label;
+    string     read_text;
 
     label          = $sformatf("both resets %s", name);
-    core_rise_time = 1.0e9;
     fab_rise_time  = 1.0e9;
     core_start     = core_delay;
     core_cycles    = core_length;
@@ -407,13 +544,9 @@ module shp_both_resets_tb;
     end
     wait (!core_busy && !fab_busy);
 
-    check(write_result.waits == 0, {label, ", write at once"},
-          $sformatf("a write of 0x%03h in both resets had %0d wait states", address, write_result.waits));
-    check_overlap({label, ", write"}, write_result);
+    check_refused(label, "write", write_result, address);
     if (read_too) begin
-      check(read_result.waits == 0, {label, ", read at once"},
-            $sformatf("a read of 0x%03h in both resets had %0d wait states", address, read_result.waits));
-      check_overlap({label, ", read"}, read_result);
+      check_refused(label, "read", read_result, address);
     end
     check(fab_rise_time - core_fall_time >= 16.0, {label, ", power-up rule"},
           $sformatf("fab_rst_n rose %0.3f ns after core_rst_n fell", fab_rise_time - core_fall_time));
@@ -424,10 +557,79 @@ module shp_both_resets_tb;
     check(readback.data === reset_value(address), {label, ", no effect"},
           $sformatf("0x%03h reads 0x%08h after both resets, reset value 0x%08h, written 0x%08h",
                     address, readback.data, reset_value(address), value));
-    $display("%s: write %0d wait states%s, 0x%03h reads 0x%08h after the resets",
-             label, write_result.waits,
-             read_too ? $sformatf(", read %0d wait states", read_result.waits) : "",
-             address, readback.data);
+    read_text = "";
+    if (read_too) begin
+      read_text = {", read ", outcome(read_result)};
+    end
+    $display("%s: write %s%s, 0x%03h reads 0x%08h after the resets",
+             label, outcome(write_result), read_text, address, readback.data);
+    idle(2);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Windows at the entry and release of the core reset
+  // --------------------------------------------------------------------------
+
+  typedef enum {REFUSED, EITHER, LANDS} window_t;
+
+  // fab_rst_n is low for low_cycles edges from the start, and core_rst_n from
+  // edge core_fall to core_rise, both numbered as in the fabric reset alone.
+  // The write is presented at write_cycle and waits at least to the last
+  // cycle of the pin low. It must be refused when the slave is sure to see
+  // both resets in one of those cycles, and land when it cannot see them in
+  // any. Between the two either outcome is allowed.
+  task automatic reset_window(input string name, input int low_cycles,
+                              input int core_fall, input int core_rise,
+                              input int write_cycle, input window_t expected);
+    transfer_t result;
+    transfer_t readback;
+    longint    start_edge;
+    window_t   schedule;
+    string     label;
+
+    label = $sformatf("window %s", name);
+    write_checked({label, ", setup"}, ADDR_COST, COST_FIRST);
+
+    start_edge     = fab_edge;
+    core_fall_edge = core_fall;
+    core_rise_edge = core_rise;
+    fab_start      = 0;
+    fab_cycles     = low_cycles;
+    core_edge_busy = 1'b1;
+    fab_busy       = 1'b1;
+    idle(write_cycle);
+    write_word(ADDR_COST, COST_THIRD, result);
+    wait (!core_edge_busy && !fab_busy);
+
+    schedule = LANDS;
+    for (int k = write_cycle; k < low_cycles; k++) begin
+      if (possible_at(start_edge + 1 + k) && schedule == LANDS) begin
+        schedule = EITHER;
+      end
+      if (sure_at(start_edge + 1 + k)) begin
+        schedule = REFUSED;
+      end
+    end
+    check(schedule == expected, {label, ", schedule"},
+          $sformatf("the write at edge %0d waits in a window of class %s, planned %s",
+                    write_cycle, schedule.name(), expected.name()));
+    if (!result.error) begin
+      check_landing(label, result, start_edge, low_cycles);
+    end
+
+    idle(4);
+    read_word(ADDR_COST, readback);
+    if (result.error) begin
+      check(readback.data === reset_value(ADDR_COST), {label, ", no effect"},
+            $sformatf("0x%03h reads 0x%08h after a refused write of 0x%08h",
+                      ADDR_COST, readback.data, COST_THIRD));
+    end else begin
+      check(readback.data === COST_THIRD, {label, ", write lands"},
+            $sformatf("0x%03h reads 0x%08h after a write of 0x%08h ended with OKAY",
+                      ADDR_COST, readback.data, COST_THIRD));
+    end
+    $display("%s: write at edge %0d, %s, 0x%03h reads 0x%08h after the resets",
+             label, write_cycle, outcome(result), ADDR_COST, readback.data);
     idle(2);
   endtask
 
@@ -469,10 +671,20 @@ module shp_both_resets_tb;
     write_checked("both resets, setup", ADDR_COST, COST_FIRST);
     both_resets("write at fabric fall", 1, 60, 10, 12, 10, ADDR_COST, COST_THIRD, 1'b1);
 
+    // core reset entering near the end of a fabric reset
+    reset_window("entry, core at edge 3", 6, 3, 11, 0, REFUSED);
+    reset_window("entry, core at edge 4", 6, 4, 12, 0, EITHER);
+    reset_window("entry, core at edge 5", 6, 5, 13, 0, LANDS);
+
+    // core reset released inside a fabric reset
+    reset_window("release, write at edge 8", 14, 0, 8, 8, REFUSED);
+    reset_window("release, write at edge 9", 14, 0, 8, 9, EITHER);
+    reset_window("release, write at edge 10", 14, 0, 8, 10, LANDS);
+
     write_checked("after both resets, write back", ADDR_COST, COST_SECOND);
 
     if (failures == 0) begin
-      $display("both resets: %0d checks", checks);
+      $display("both resets: %0d checks, %0.1f ns", checks, $realtime);
       $display("BENCH PASS");
       $finish;
     end else begin
