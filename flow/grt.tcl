@@ -51,6 +51,37 @@ unset_case_analysis $test_ports
 # then 53 ps. At 909 ps that input has no setup slack for the excess.
 set east_inputs [east_input_nets]
 set_dont_touch $east_inputs
+
+# Each reset synchronizer's last stage starts its domain's reset tree and
+# also feeds the next flop of its scan chain. The shift path needs hold delay
+# that would otherwise sit on the driver's net, in front of the reset tree
+# (-62.9 ps of setup at 909 ps in the first route of release 1.3.2), so the
+# scan load gets a buffer and a net of its own.
+set scan_split_buffer BUFx2_ASAP7_75t_R
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+foreach name {u_core_reset_sync.stage2_q$_DFF_P_ u_fab_reset_sync.stage2_q$_DFF_P_} {
+    set flop [$block findInst $name]
+    foreach term [$flop getITerms] {
+        if {![$term isOutputSignal] || [$term getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$term getNet] getITerms] {
+            if {[$load isInputSignal] && [[$load getMTerm] getName] eq "SI"} {
+                set pin [get_pins [[$load getInst] getName]/SI]
+                lassign [$load getAvgXY] found x y
+                insert_buffer \
+                    -buffer_cell $scan_split_buffer \
+                    -load_pins   [list [get_full_name $pin]] \
+                    -location    [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                    -buffer_name scan_split \
+                    -net_name    scan_split_net
+                puts "scan load of $name split at [[$load getInst] getName]"
+            }
+        }
+    }
+}
+
 repair_hold $hold_margin_ps
 unset_dont_touch $east_inputs
 
