@@ -56,16 +56,19 @@ set_dont_touch $east_inputs
 # also feeds the next flop of its scan chain. The shift path needs hold delay
 # that would otherwise sit on the driver's net, in front of the reset tree
 # (-62.9 ps of setup at 909 ps in the first route of release 1.3.2), so the
-# scan load gets a buffer and a net of its own.
+# scan load gets a buffer and a net of its own, and the driver's net is kept
+# out of the hold repair.
 set scan_split_buffer BUFx2_ASAP7_75t_R
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+set reset_roots {}
 foreach name {u_core_reset_sync.stage2_q$_DFF_P_ u_fab_reset_sync.stage2_q$_DFF_P_} {
     set flop [$block findInst $name]
     foreach term [$flop getITerms] {
         if {![$term isOutputSignal] || [$term getNet] eq "NULL"} {
             continue
         }
+        lappend reset_roots [get_nets [[$term getNet] getName]]
         foreach load [[$term getNet] getITerms] {
             if {[$load isInputSignal] && [[$load getMTerm] getName] eq "SI"} {
                 set pin [get_pins [[$load getInst] getName]/SI]
@@ -82,7 +85,9 @@ foreach name {u_core_reset_sync.stage2_q$_DFF_P_ u_fab_reset_sync.stage2_q$_DFF_
     }
 }
 
+set_dont_touch $reset_roots
 repair_hold $hold_margin_ps
+unset_dont_touch $reset_roots
 unset_dont_touch $east_inputs
 
 global_route -start_incremental
