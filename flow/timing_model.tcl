@@ -91,7 +91,14 @@ proc derated_figures {arcs} {
                     }
                     set arrival [sta::time_sta_ui [$path data_arrival_time]]
                     if {$direction eq "input"} {
-                        set latency [sta::time_sta_ui [$path target_clk_delay]]
+                        # Every set_max_delay of the constraints ignores clock
+                        # latency, so an input that one bounds (core_rst_n)
+                        # gets no credit for the capture clock's latency.
+                        if {[$path is_path_delay]} {
+                            set latency 0.0
+                        } else {
+                            set latency [sta::time_sta_ui [$path target_clk_delay]]
+                        }
                         set margin  [sta::time_sta_ui [$path margin]]
                         if {$delay eq "max"} {
                             dict set figures $pin $clock setup $transition [expr {$arrival - $latency + $margin}]
