@@ -147,12 +147,13 @@ commit given with it; an entry marked planned has not run yet.
        or unknown in reset and a phantom write with random address and data
        follows it.
      - serious
-     - While ``fab_rst_n`` is low and the core logic is in reset, as at
-       power-up, the transfer flag is cleared and the stall flop set to
-       ready. The core's reset reaches the fabric through a synchronizer of
-       its own. The master keeps the bus idle then, so neither flop changes
-       when the pin is released. A fabric reset alone leaves both to the
-       transfer that meets it, which waits.
+     - While the slave sees both resets, a data phase that waits is refused
+       with the two-cycle ERROR response and one that a random state left
+       without a transfer ends idle. The slave's copy of the core reset comes
+       from the pin through a synchronizer of its own on ``fab_clk``, so at
+       power-up this is over by the fourth ``fab_clk`` edge after both pins
+       fall. A fabric reset alone leaves both flops to the transfer that
+       meets it, which waits.
      - four-state reset simulation (``tests/reset``), bench from random
        starts (passed); gate-level simulation in sign-off (passed, run r2)
    * - Each branch-cost bit feeds 8 candidate adders and 8 sign computations
@@ -206,6 +207,17 @@ commit given with it; an entry marked planned has not run yet.
        again while it waits.
      - ``tests/outcomes``, case 1, every address edge of the pulse at both
        grades (passed)
+   * - An AHB write waits in its data phase through a fabric reset, and the
+       core reset comes too, or the write is sampled as both resets fall or
+       just after the core logic has left reset. The power-up clear of the
+       transfer flag and stall then ends its data phase with OKAY while the
+       register file is in reset, and the write is lost.
+     - serious
+     - The clear is replaced by the ERROR response of the power-up row, so
+       a transfer that meets both resets is refused and the master sees
+       it. One that waits while the slave does not see both resets lands.
+     - ``tests/refusal`` at both grades with 8 and 7 lanes (passed),
+       ``tests/both_resets`` (passed)
    * - A core reset holds the configuration acknowledge at 0, so the fabric's
        request stays up through the reset with its holding register frozen,
        and the core loads that copy at its first edge after the reset. An

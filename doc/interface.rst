@@ -36,7 +36,7 @@ The clock and reset ports are listed in the following table.
 Port             Dir  Width  Clock       Budget           Meaning
 ===============  ===  =====  ==========  ===============  ==========================================
 ``core_clk``     in   1                                   core clock, 1.1 GHz or 1.0 GHz by grade
-``core_rst_n``   in   1      async       500 ps           core reset, active low, timed on ``core_clk``
+``core_rst_n``   in   1      async       500 ps           core reset, active low, bounded to each of its two synchronizers
 ``fab_clk``      in   1                                   fabric clock, 400 MHz at both grades, asynchronous to ``core_clk``
 ``fab_rst_n``    in   1      async       1,250 ps         fabric reset, active low, timed on ``fab_clk``
 ===============  ===  =====  ==========  ===============  ==========================================
@@ -99,7 +99,7 @@ Port             Dir  Width  Clock       Budget           Meaning
 ``hready``       in   1      fab_clk     1,250 ps         previous transfer on the bus complete
 ``hwdata``       in   32     fab_clk     1,250 ps         write data, in the data phase
 ``hreadyout``    out  1      fab_clk     1,250 ps         0 inserts a wait state
-``hresp``        out  1      fab_clk     1,250 ps         always 0 (OKAY)
+``hresp``        out  1      fab_clk     1,250 ps         1 (ERROR) for a refused transfer, 8.2
 ``hrdata``       out  32     fab_clk     1,250 ps         read data, in the data phase
 ===============  ===  =====  ==========  ===============  ==========================================
 
@@ -194,7 +194,8 @@ following segment is correct.
 6. AHB-Lite slave
 =================
 
-The slave is 32 bits wide and answers OKAY to every transfer. A transfer starts
+The slave is 32 bits wide and answers OKAY to every transfer but one refused
+under both resets (8.2, row "both resets together"). A transfer starts
 at a rising edge of ``fab_clk`` where ``hsel``, ``htrans[1]`` and ``hready`` are
 all 1, which is its address phase. The data phase follows in the next cycle and
 completes at the first edge with ``hreadyout`` = 1. ``hburst``, ``hprot`` and
@@ -218,7 +219,10 @@ them and to read-only registers are ignored, and bits that a register does not
 define read 0 and ignore writes.
 
 ``hreadyout`` is 1 except in the data phase of a transfer that meets the reset
-of section 8.2.
+of section 8.2. A refused transfer gets the two-cycle ERROR response of
+AHB-Lite. ``hresp`` is 1 with ``hreadyout`` at 0 in its first cycle and with
+``hreadyout`` at 1 in its second, at the end of which the data phase ends, and
+the transfer has no effect.
 
 7. Registers
 ============
@@ -308,7 +312,8 @@ one later if the port changes within the setup time of the synchronizer. A
 reset can be asserted again as soon as it is released, and each pulse of at
 least the minimum length has the outcomes of 8.2. At power-up, ``fab_rst_n``
 must stay low until at least 16 ns after ``core_rst_n`` has fallen, so that the
-AHB slave starts from a cleared state (8.2, row "both resets together"). The
+AHB slave sees both resets and ends a data phase left by the power-up state
+(8.2, row "both resets together"). The
 derivation of the minimum lengths is in *shp_top Specification*, section 8.
 
 8.2 Outcomes
@@ -330,7 +335,7 @@ fabric reset, AHB        the master keeps the bus idle while ``fab_rst_n`` is lo
 fabric reset, first AHB  a transfer whose address phase is sampled at the first or second ``fab_clk`` edge after ``fab_rst_n`` rises is captured. Its data phase has two or one wait states, one more if the synchronizer resolves late, until the register file has left reset, and then completes, so no write is lost. One sampled at the third edge has none
 fabric reset, core       the core's shadow ``ENABLE`` clears, so the core accepts the rest of the group being filled and then holds ``wr_ready`` at 0. No beat 0 is accepted later than three ``core_clk`` cycles after the fabric logic has entered reset. Groups in flight complete with the table and lane enables that they took. The counters are not cleared
 after a fabric reset     ``ENABLE`` is 0 until it is written again. A group that takes its configuration after the shadow has been reloaded uses the reset values (tables 0, every lane enabled)
-both resets together     every outcome above applies. No configuration copy taken before the core reset ends is loaded after it, so from three ``core_clk`` cycles after the fabric logic has entered reset, as in the row "fabric reset, core", no beat 0 is accepted until ``ENABLE`` is written, whenever the core reset ends. While ``fab_rst_n`` is low and the core logic is in reset, as at power-up, the AHB slave clears its transfer state, so a transfer presented all the same completes at once and has no effect. The slave takes the core reset through a synchronizer of its own, up to three ``fab_clk`` cycles after the core logic enters or leaves reset. In those cycles after the entry a transfer can wait before it completes with no effect, and in those after the release it can complete at once with no effect
+both resets together     every outcome above applies. No configuration copy taken before the core reset ends is loaded after it, so from three ``core_clk`` cycles after the fabric logic has entered reset, as in the row "fabric reset, core", no beat 0 is accepted until ``ENABLE`` is written, whenever the core reset ends. The AHB slave sees both resets while ``fab_rst_n`` was low at its last ``fab_clk`` edge and its own copy of ``core_rst_n`` is asserted. That copy follows the pin at the second ``fab_clk`` edge after it changes, or the third if its synchronizer resolves late. A transfer whose data phase waits while the slave sees both resets is refused with the ERROR response of section 6 and has no effect, also one sampled in the cycles after the core logic has left reset in which the copy is still asserted. A transfer that waits while the slave does not see both resets waits and lands as in the row "fabric reset, AHB", so no data phase ends with OKAY without taking effect. From a random power-up state ``hresp`` can be 1 in the two cycles after the slave first sees both resets, with no transfer on the bus
 =======================  ========================================================================================================
 
 9. Requests that meet

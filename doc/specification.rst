@@ -372,11 +372,19 @@ which is the four cost tables, ``ENABLE`` and the lane-enable mask. It captures
 an address phase in and out of reset and stalls the data phase while the
 register file is in reset or ``fab_rst_n`` is low. The pin leads the
 synchronized reset by two edges, so a data phase ends only at an edge at which
-the file is out of reset. While ``fab_rst_n`` is low and the core logic is in
-reset, as at power-up, the transfer flag and the stall are cleared, since they
-could otherwise hold each other from a random start when ``hready`` is taken
-from ``hreadyout``. The core's synchronized reset reaches the fabric for this
-through a synchronizer of its own (``u_core_reset_fab_sync``).
+the file is out of reset.
+
+The slave sees both resets while ``fab_rst_n`` was low at its last edge
+(``pin_rst_n_q``) and its copy of the core reset is asserted. A data phase that
+waits then is refused with the two-cycle ERROR response and has no effect. The
+transfer flag and the stall could otherwise hold each other from a random
+power-up state when ``hready`` is taken from ``hreadyout``, and such a state
+cannot be told from a captured transfer, so every waiting data phase ends this
+way, and one that a random state left without a transfer ends idle. The copy
+is taken from the ``core_rst_n`` pin through a two-stage synchronizer of its
+own on ``fab_clk`` (``u_core_reset_fab_sync``), which puts the refusal of a
+random power-up state within the first four ``fab_clk`` edges after both pins
+fall.
 
 A four-phase request and acknowledge handshake with two-stage ``shp_sync``
 synchronizers copies the whole set into the core shadow, and the copy repeats
@@ -461,9 +469,10 @@ hold at both grades. Each SRAM clock is gated with the SRAM's chip enable.
 
 ``core_rst_n`` and ``fab_rst_n`` are active low and asynchronous at the ports.
 Each passes through a ``shp_reset_sync`` of two plain flops in its own domain,
-and every control flop behind it has a synchronous reset. The AHB transfer flag
-and stall and the status acknowledge also take the raw ``fab_rst_n``
-(section 6). Datapath registers
+and every control flop behind it has a synchronous reset. The AHB stall, the
+AHB slave's sample of the pin and the status acknowledge also take the raw
+``fab_rst_n``, and the slave's copy of the core reset takes the raw
+``core_rst_n`` through a ``shp_sync`` on ``fab_clk`` (section 6). Datapath registers
 whose contents are qualified by a valid flop (the fill, search and traceback
 data words, the corrected-beat register) have no reset, because a reset valid
 already keeps their contents from the ports. With ``scan_mode`` = 1 the
@@ -541,13 +550,15 @@ acknowledge within four ``core_clk`` edges (4 ns at 1,000 ps, 3.6 ns at
 909 ps), so no configuration request is on its way when the fabric leaves
 reset, and the core's acknowledge is low or held at 1 by a core reset.
 
-At power-up the AHB transfer flag and stall are cleared at the first
-``fab_clk`` edge at which ``fab_rst_n`` is low and the fabric's copy of the
-core reset shows the core logic in reset. The core logic's synchronized reset
-falls within three ``core_clk`` edges of ``core_rst_n`` and its copy within
-three ``fab_clk`` edges more, so that edge comes at most 13 ns (12.7 ns at
-909 ps) after ``core_rst_n`` falls. *shp_top Interface*, section 8.1, asks
-that ``fab_rst_n`` stay low for 16 ns from then at power-up.
+At power-up the AHB slave first sees both resets in the cycle after the
+``fab_clk`` edge at which its copy of the core reset is asserted, with
+``fab_rst_n`` low at the edge before. The copy is asserted at the second
+``fab_clk`` edge after ``core_rst_n`` falls, or the third if its synchronizer
+resolves late, which is at most 7.5 ns after the pin falls. A data phase
+left by the power-up state is refused in that cycle, and the slave is idle two
+edges later. *shp_top Interface*, section 8.1, asks that ``fab_rst_n`` stay
+low for 16 ns from the fall of ``core_rst_n`` at power-up, which covers that
+edge with a setup time and more to spare.
 
 The status acknowledge is set at the first ``fab_clk`` edge after ``fab_rst_n``
 falls, or at the second if that flop resolves late, and is held until the
@@ -898,12 +909,14 @@ Ports                                                              Clock       O
 =================================================================  ==========  =========  ==========  ==========
 east (``shp_*``, ``cor_*``)                                        core_clk    650 ps     320 ps      229 ps
 west (``wr_*``, ``usr_*``)                                         core_clk    400 ps     570 ps      479 ps
-``core_rst_n``, ``scan_en``, ``scan_mode``, scan chains 0 to 6     core_clk    500 ps     470 ps      379 ps
+``scan_en``, ``scan_mode``, scan chains 0 to 6                     core_clk    500 ps     470 ps      379 ps
 north (``h*``), ``fab_rst_n``, scan chain 7                        fab_clk     1,250 ps   1,175 ps    947.5 ps
 =================================================================  ==========  =========  ==========  ==========
 
-The core reset and scan ports keep 500 ps at 909 ps rather than half the
-period, because a chip that integrated the 1.0 GHz part routes them alike. The
+The scan ports keep 500 ps at 909 ps rather than half the period, because a
+chip that integrated the 1.0 GHz part routes them alike. ``core_rst_n`` feeds
+a synchronizer in each domain, so it has no budget against either clock, and
+its path from the pin to each first stage is bounded to 500 ps instead. The
 fabric ports are counted at the sign-off period of ``fab_clk`` (section 7),
 which is 2,272.5 ps at level ``shp_1100``. In the chip, with the fabric at
 2.5 ns, they keep 1,175 ps at both grades.

@@ -55,6 +55,9 @@ r15    11_eco      +32.7         0           +8.7       0         0          6,1
 r16a   7_cts       -134.2 [2]    -261.0      -81.0 [2]  not run   not run    not run     ``r16_reset_repair.rst``
 r16    11_eco      +7.3          0           +9.1       0         0          6,200 um2   ``r16_reset_repair.rst``
 r17    11_eco      +7.3          0           +9.1       0         0          6,200 um2   ``r17_release.rst``
+r18a   8_grt       -62.9 [2]     -965.1      -31.5 [2]  0         not run    6,187 um2   ``r18_refusal.rst``
+r18b   8_grt       -60.9 [2]     -898.1      -31.5 [2]  0         not run    not kept    ``r18_refusal.rst``
+r18    11_eco      +12.8         0           +9.0       0         0          6,215 um2   ``r18_refusal.rst``
 =====  ==========  ============  ==========  =========  ========  =========  ==========  ==========================
 
 [1] With ideal clocks, before the clock tree.
@@ -140,6 +143,12 @@ in a clean checkout of 3f3e219. It gave SIGNOFF PASS at both levels, passed
 every project script, and rebuilt the DEF, netlist, parasitics, GDS records
 and views of r16, whose stages had been repeated by hand
 (``r17_release.rst`` and ``r17/``).
+
+Runs r18a and r18b were the first two global routes of release 1.3.2 in a
+clean clone, each with a delay cell of the hold repair in front of the core
+reset tree, and run r18 is the layout of 1.3.2, built from global route on
+after the fix of that stage and signed off at both levels with ``--record``
+(``r18_refusal.rst`` and ``r18/``).
 
 The timing models of release 1.0.1 were derived on the r4 database in the
 working build, which no flow stage rebuilt, and checked against it at every

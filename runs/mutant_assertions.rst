@@ -249,3 +249,32 @@ survivors 9 and 24:
 
 An extra bench does not count at a release, so a release run still reports
 mutant 30 as a survivor of the locked bench.
+
+9. Survivors of the 1.3.2 RTL
+=============================
+
+Two mutation runs were made at level ``shp_1100`` on the RTL of 1.3.2, one
+with the sign-off configuration (``--only design,bench,coverage,mutants -j 4``,
+RTL of d57f42c) and one with a scratch copy of it without the extra bench, as
+a release counts the benches (``--only mutants,coverage -j 4``, RTL of
+c9d04a9, which differs only by two synthesis attributes). The draw moved into
+the new refusal logic of the AHB slave with mutant 107.
+
+=======  =============================================================  ===================  ====================
+Mutant   Change                                                         Locked bench alone   With extra bench
+=======  =============================================================  ===================  ====================
+9        bit 5 of the reset value of ``g_lane[4].u_bmu.cost_table_q``   survived             survived
+24       ``g_lane[2].u_acs.state_unit[4].start_decision`` stuck at 0    survived             survived
+30       ``u_core_reset_fab_sync.stage2_q`` stuck at 1                  survived             caught
+107      ``~hreadyout_q`` inverted in ``refuse`` (control)              survived             caught
+=======  =============================================================  ===================  ====================
+
+Both runs passed the check, the first with 2 survivors of 30 and none of 20
+in control logic, the second with 3 of 30 and 1 of 20. Mutant 30 holds the
+slave's copy of the core reset out of reset, so no transfer is ever refused,
+and mutant 107 raises the refusal in a completing cycle instead of a waiting
+one. The locked bench never presents a transfer while the slave sees both
+resets, and starts from zeros, so it meets neither. ``tests/both_resets``
+catches both as the extra bench, with the refusals that it expects under both
+resets. At a release the extra bench does not count, and both stay survivors
+there.

@@ -11,10 +11,10 @@ AHB-Lite on a 400 MHz fabric clock. Since release 1.3 one layout serves two
 speed grades: 1.1 GHz (`core_clk` at 909 ps, sign-off level `shp_1100`) and
 1.0 GHz (1,000 ps, level `shp`).
 
-<img src="runs/shp_layout.png" width="300" alt="shp_top layout, run r16">
+<img src="runs/shp_layout.png" width="300" alt="shp_top layout, run r18">
 
-Routed layout of run r16, the layout of release 1.3.1: macros dark blue,
-standard cells grey, buffers orange, M7 signal wires green, the 68 spare
+Routed layout of run r18, the layout of release 1.3.2: macros dark blue,
+standard cells grey, buffers orange, M7 signal wires green, the 69 spare
 clusters framed red, and the east port registers with their port and hold
 buffers purple in their fence along the east edge. Data flows west to east:
 write ports, the `u_data0/1` column, the bank channel, `u_data2/3`, the ACS
@@ -27,10 +27,12 @@ signed it off. Release 1.0 was built at e35c275 and signed off at 709a4dd,
 one commit later, as `runs/r4_release.rst` records. Releases 1.0.1, 1.1,
 1.2, 1.3 and 1.3.1 were built and signed off by one command at their own
 commits.
-Release 1.3.1 is commit 3f3e219, whose flow, constraints and RTL are those
-of design commit f1e8f33 and whose views are those of 602fa36. Run r16 built
-its layout and signed it off at both levels with `--record`, and the release
-run r17 rebuilt and signed it off.
+Release 1.3.2 is the commit that adds run r18's figures to
+`runs/signoff.csv`, whose flow, constraints and RTL are those of design
+commit 1c4edef (the layout of c0bb3f9) and whose views are built there. Run
+r18 built its layout in a clean clone by `make views` and signed it off at
+both levels with `--record` (`runs/r18_refusal.rst`). Its release run has
+not been made yet.
 
 | Release | Commit | Run | Change |
 |---|---|---|---|
@@ -40,6 +42,7 @@ run r17 rebuilt and signed it off.
 | 1.2 | 21e3625 | r11 (`runs/r11_release.rst`) | 65 spare cell clusters (975 cells, 1.62 % of the cell area) placed by a flow step of their own, the metal-only ECO stage `make meco` and its trial, hold of at least +6 ps (+8.8 ps), an assertion behind the SRAM clock gate; same footprint, pins and function; new layout, abstract, timing models and spare list |
 | 1.3 | ed97727 | r15 (`runs/r15_release.rst`) | 1.1 GHz grade (level `shp_1100`, 909 ps) and the 1.0 GHz grade (level `shp`) from one layout: coded branch cost (43,129 synthesized cells), east port registers in a fence of their own on a clock branch of their own, hold swap after the ECO round's route, constraint views of both grades; same footprint, pins, function and latency; new layout, abstract, timing models and spare list |
 | 1.3.1 | 3f3e219 | r17 (`runs/r17_release.rst`), layout of r16 (`runs/r16_reset_repair.rst`) | reset outcomes at the ports repaired (AHB transfer in a fabric reset waits, first configuration and status copies taken after a reset of either domain, power-up clear from the fabric's copy of the core reset); stage table of every encode and search stage; every east group on a clock branch of one to four buffers; setup swap of hold cells after the ECO round's route; same footprint, pins and latency; new layout, abstract, timing models and spare list; scan chain 7 of 718 flops |
+| 1.3.2 | the commit of run r18's record | r18 (`runs/r18_refusal.rst`), release run not yet made | AHB transfer that waits while both resets hold refused with the two-cycle ERROR response, never OKAY without effect; the slave's copy of the core reset taken from the pin; `core_rst_n` an asynchronous input bounded to 500 ps; reset synchronizers kept apart from the slave's pin sample; scan load of each reset synchronizer split off before the hold repair of global route; same footprint, pins, latency and reset lengths; new layout, abstract, timing models and spare list; scan chain 7 of 720 flops |
 
 An earlier release is rebuilt from its own commit. In a clean clone placed
 beside the locked files, `git checkout COMMIT` and one
@@ -82,16 +85,17 @@ repeated by hand. Two cells of its detailed placement take each other's
 orientation, which the tree stage gives back, and its databases from the
 global route on differ from r16's in bytes only (`runs/r17_release.rst`).
 
-Releases 1.1, 1.2, 1.3 and 1.3.1 keep the die, the outline and every pin of 1.0.1,
+Releases 1.1, 1.2, 1.3, 1.3.1 and 1.3.2 keep the die, the outline and every pin of 1.0.1,
 so a chip that integrated 1.0.1 takes them with no floorplan change. `flow/pins.tcl`
 holds the pins of 1.0.1, and `make lef-compare`, which every sign-off run
 calls, compares the new abstract with 1.0.1's and passed (623 pins and the
 outline equal). The layout inside is new in each. The timing models and
 the abstract of a release must be used together with its layout. What
 changed and why is recorded in `runs/r6_recovery.rst` for 1.1, in
-`runs/r9_spares.rst` for 1.2, in `runs/r12_speed_grade.rst` for 1.3 and in
-`runs/r16_reset_repair.rst` for 1.3.1, and the integrator's side in
-*shp_top Integration Notes*, sections 1.1 to 1.4.
+`runs/r9_spares.rst` for 1.2, in `runs/r12_speed_grade.rst` for 1.3, in
+`runs/r16_reset_repair.rst` for 1.3.1 and in `runs/r18_refusal.rst` for
+1.3.2, and the integrator's side in *shp_top Integration Notes*, sections
+1.1 to 1.4.
 
 The hand-off views are the following.
 
@@ -104,7 +108,7 @@ The hand-off views are the following.
 | routed netlist | `build/shp/views/shp_top.v` | `flow/eco.tcl` |
 | SPEF, SS and FF | `build/shp/views/shp_top_ss.spef`, `shp_top_ff.spef` | `flow/eco.tcl` (one set of RC rules) |
 | constraints | `build/shp/views/shp_top_{func,shift}_{ss,ff}.sdc` (909 ps), `shp_top_func_1000_{ss,ff}.sdc` (1,000 ps), `constraints/` | `flow/views.tcl` |
-| stage table | `build/shp/views/stage_table.rst`, excerpt in `runs/r16/` | `scripts/stage_table.tcl` |
+| stage table | `build/shp/views/stage_table.rst`, excerpt in `runs/r18/` | `scripts/stage_table.tcl` |
 | fanout report | `build/shp/views/fanout.txt` | `scripts/fanout.tcl` |
 | spare cells | `views/shp_top_spares.txt` (committed), `build/shp/views/` | `scripts/spare_report.tcl` |
 
@@ -112,6 +116,41 @@ The sign-off command's `rebuilt` check compares the committed LEF, Liberty
 and spare list with the ones that each sign-off run builds. *shp_top Integration Notes*
 (`doc/integration.rst`) is the integrator's datasheet for these views, and
 section 8 of it says which model the chip uses in which mode.
+
+## Release 1.3.2: AHB transfers under both resets
+
+Release 1.3.2 is release 1.3.1 with the AHB slave's outcome under both
+resets repaired, as *shp_top Interface*, sections 2.4, 6 and 8.2, now state
+it. The die, the outline, every pin, both speed grades, the minimum reset
+lengths, the bounds of the configuration and status copies, the latency of
+520 cycles and the function in normal operation are those of 1.3.1, and the
+layout is new. What holds now:
+
+- AHB slave: it sees both resets while `fab_rst_n` was low at its last
+  `fab_clk` edge and its own copy of `core_rst_n` is asserted. A transfer
+  whose data phase waits then is refused with the two-cycle ERROR response
+  of AHB-Lite and has no effect. A transfer that waits at other times lands,
+  so no data phase ends with OKAY without taking effect. `hresp` is 0 except
+  in a refusal, and from a random power-up state it can be 1 in the two
+  cycles after the slave first sees both resets.
+- The slave's copy of the core reset comes from the `core_rst_n` pin through
+  its two-stage synchronizer, so it follows the pin within three `fab_clk`
+  edges. `core_rst_n` is therefore an asynchronous input with two
+  synchronizers, bounded to 500 ps from the pin to each first stage instead
+  of a port budget. The power-up rule stays: `fab_rst_n` low until at least
+  16 ns after `core_rst_n` falls.
+- The reset synchronizers keep their flops apart from the slave's sample of
+  `fab_rst_n`, which synthesis had merged with the fabric synchronizer's
+  first stage.
+- Global route: each reset synchronizer's scan load is split onto a net of
+  its own and the synchronizer's output net is kept out of the hold repair,
+  since a delay cell there had cost the core reset tree 141 ps at SS.
+- Tests: `tests/refusal` (new) fails on the RTL of 1.3.1 and passes on this
+  one; `tests/both_resets` expects the refusal. Both run in CI, and the first
+  also in `make signoff`.
+
+The cause, the crossing and constraint findings and the route attempts are
+recorded in `runs/r18_refusal.rst`.
 
 ## Release 1.3.1: reset outcomes
 
@@ -200,90 +239,86 @@ ECO round: -67.2 ps), each with its cause in `runs/r12_speed_grade.rst`.
 
 ## Targets and results
 
-The targets of release 1.3.1 are given in the following table with the
-figures of release 1.3 beside them. The 1.3.1 figures come from run r16,
+The targets of release 1.3.2 are given in the following table with the
+figures of release 1.3.1 beside them. The 1.3.2 figures come from run r18,
 whose database was signed off at both levels with `--record` at commit
-602fa36 and recorded at 3f3e219 (`runs/r16/signoff_summary.txt`); rows that
-name a script come from the project's own scripts on that database. The
-release run r17 of 3f3e219 rebuilt that layout and gave the same figures
-(`runs/r17_release.rst`, section 3).
+1379d5b (`runs/r18/signoff_summary.txt`); rows that name a script come from
+the project's own scripts on that database.
 
-| Figure | Release 1.3 (runs r14, r15) | Target of 1.3.1 | Release 1.3.1 (run r16) | Met |
+| Figure | Release 1.3.1 (runs r16, r17) | Target of 1.3.2 | Release 1.3.2 (run r18) | Met |
 |---|---|---|---|---|
-| AHB transfer during a fabric reset | completes at once, write lost | waits until the register file has left reset, and its write lands | `tests/outcomes` case 1 passes; 1,144 failed checks on the RTL of 1.3 | yes |
-| Configuration copy after a core reset | copy from before the reset loaded | first copy taken after the reset | case 2a and `tests/grade` pass; 6 and 7 failed checks on the RTL of 1.3 | yes |
-| Counter copies after a fabric reset | copy 248.9 `fab_clk` cycles old | 0 or at most 32 cycles old, first copy taken after the reset | case 2b passes, oldest copy read 10.0 cycles; 1,037 and 1,039 failed checks on the RTL of 1.3 | yes |
-| Power-up from a random AHB state | cleared by the raw fabric reset | cleared, four-state simulation clean | cleared while `fab_rst_n` is low and the core is in reset; `tests/outcomes` power-up case and `tests/reset` pass | yes |
-| Stage table | 11 rows | every encode and search register stage | 17 rows; least register-to-register slack +49.0 ps at 909 ps, data bank through its select register to the traceback data register (`runs/r16/stage_table.rst`) | yes |
+| AHB write that waits in a fabric reset and meets the core reset | ends with OKAY, write lost | refused or landed, never OKAY without effect | refused with the two-cycle ERROR response; `tests/refusal` passes, 7 of 90 checks fail in each run on the RTL of 1.3.1 | yes |
+| AHB write sampled as both resets fall | ends with OKAY, write lost | refused or landed | refused with ERROR after one wait state (`tests/refusal` case 2) | yes |
+| AHB transfer during a fabric reset alone | waits and lands | unchanged | waits and lands (`tests/outcomes` case 1, `tests/refusal` control, `tests/both_resets`) | yes |
+| Power-up from a random AHB state | cleared while both resets are low | no stall and no write after reset, four-state simulation clean | refused or ended idle by the fourth `fab_clk` edge; `tests/reset`, the locked bench from random starts (`gatesim`) and `tests/outcomes` pass | yes |
 | Core clock, `func` | SIGNOFF PASS at 909 ps and 1,000 ps | the same from one layout | SIGNOFF PASS at both levels | yes |
-| Setup, SS, `func` | +32.7 ps at 909 ps, +123.7 ps at 1,000 ps | at least +20 ps at 909 ps | +7.3 ps at 909 ps (east inputs), +98.3 ps at 1,000 ps | no |
-| Hold, FF and SS, both modes | +8.7 ps (FF), +17.5 ps (SS) | at least +6 ps | +9.1 ps (FF), +15.4 ps (SS), both modes | yes |
+| Setup, SS, `func` | +7.3 ps at 909 ps, +98.3 ps at 1,000 ps | at least +7.3 ps at 909 ps; goal +20 ps | +12.8 ps at 909 ps (east inputs), +103.9 ps at 1,000 ps | goal no |
+| Hold, FF and SS, both modes | +9.1 ps (FF), +15.4 ps (SS) | at least +6 ps | +9.0 ps (FF), +23.0 ps (SS), both modes | yes |
 | Latency | 520 cycles | 520 cycles for every beat | 520 for every beat of every bench run, both levels | yes |
-| Synthesized cells | 43,129 | at most 50,000 | 43,349 | yes |
-| Placed standard cells, taps and spares apart | 47,053 | at most 55,000 | 47,351 (`scripts/utilization.tcl`) | yes |
-| Spare cells | 990 in 66 clusters, 1.84 %, reach 18.85 um | 1 % to 2 % of the cell area, every register within 20 um of each type | 1,020 in 68 clusters, 115.0 um², 1.89 %; worst reach 18.39 um (`scripts/spare_report.tcl`) | yes |
-| Cell area, spares included | 6,182.9 um² | at most 7,500 um² | 6,199.7 um² | yes |
-| Starting utilization, frozen outline | 52.07 % | at most 55 % | 52.14 % (`scripts/utilization.tcl`) | yes |
-| Power, bench workload, TT | 66.33 mW at 909 ps, 60.41 mW at 1,000 ps | at most 77.0 mW at 909 ps | 66.25 mW at 909 ps (fabric at 2.2725 ns), 60.34 mW at 1,000 ps | yes |
-| Static IR drop, `VDD` | 0.98 % at 909 ps | at most 2 % per rail | 0.93 % (6.50 mV) at 909 ps, 0.85 % (5.94 mV) at 1,000 ps | yes |
-| Port-register skew, SS | 43.9 ps signed off, 31.4 ps at the tree stage | within 45.45 ps at 909 ps from the tree stage, no ECO clock buffer | 28.7 ps signed off, 24.9 ps at the tree stage; no clock buffer in the ECO round | yes |
-| SLVT share | 1.02 % | under 28 % | 1.18 % (`scripts/slvt_share.tcl`) | yes |
-| East input registers against the mean | 34 to 35 ps ahead at SS, about 20 ps ahead at FF | at or ahead of the mean at SS and FF | about 25 ps ahead at SS and 12 ps at FF (`scripts/east_window.tcl`) | yes |
+| Minimum reset lengths, copy bounds | *shp_top Interface*, 7.2, 7.3 and 8.1 | unchanged | unchanged; `tests/grade` and `tests/outcomes` pass | yes |
+| Stage table | 17 rows, least slack +49.0 ps | every encode and search register stage | 17 rows; least register-to-register slack +98.9 ps at 909 ps, data bank to traceback data register (`runs/r18/stage_table.rst`) | yes |
+| Synthesized cells | 43,349 | at most 50,000 | 43,390 | yes |
+| Placed standard cells, taps and spares apart | 47,351 | at most 55,000 | 47,375 (`scripts/utilization.tcl`) | yes |
+| Spare cells | 1,020 in 68 clusters, 1.89 %, reach 18.39 um | 1 % to 2 % of the cell area, every register within 20 um of each type | 1,035 in 69 clusters, 116.7 um², 1.91 %; worst reach 18.58 um (`scripts/spare_report.tcl`) | yes |
+| Cell area, spares included | 6,199.7 um² | at most 7,500 um² | 6,214.8 um² | yes |
+| Starting utilization, frozen outline | 52.14 % | at most 55 % | 52.16 % (`scripts/utilization.tcl`) | yes |
+| Power, bench workload, TT | 66.25 mW at 909 ps, 60.34 mW at 1,000 ps | at most 77.0 mW at 909 ps | 66.50 mW at 909 ps (fabric at 2.2725 ns), 60.56 mW at 1,000 ps | yes |
+| Static IR drop, `VDD` | 0.93 % at 909 ps | at most 2 % per rail | 0.97 % (6.78 mV) at 909 ps, 0.88 % (6.18 mV) at 1,000 ps | yes |
+| Port-register skew, SS | 28.7 ps | within 45.45 ps at 909 ps | 24.0 ps | yes |
+| SLVT share | 1.18 % | under 28 % | 1.01 % (`scripts/slvt_share.tcl`) | yes |
+| East input registers against the mean | about 25 ps ahead at SS and 12 ps at FF | at or ahead of the mean at SS and FF | 12 to 14 ps ahead at SS and 7 to 8 ps at FF (`scripts/east_window.tcl`) | yes |
 
-Setup at 909 ps misses the +20 ps goal. The worst paths are the east inputs
-(`cor_data`), whose hold repair in the ECO round put two delay cells on each
-input, sized ahead of the round's route, and left +37 ps of hold at FF where
-+9 ps is needed. The swap after the route took those cells to SLVT, and no
-faster twin is left (`runs/r16_reset_repair.rst`, section 5). The starting
-utilization is 1.86 points under the 54 % of the specification, because the
-coded branch cost of 1.3 shrank the netlist inside the frozen outline of
-1.0.1. The targets table of release 1.3 stands in the README of its commit,
-ed97727.
+Setup at 909 ps meets the floor of +7.3 ps that release 1.3.1 set and misses
+the +20 ps goal, which release 1.3 met with +32.7 ps. The worst paths are the
+east inputs (`cor_data`): the hold repair of the ECO round, sized ahead of its
+route, puts two delay cells on each input and leaves +24 to +30 ps of hold at
+FF where +9 ps is needed, and the swap after the route takes them to a faster
+threshold (`runs/r18/east_window.txt`). The starting utilization is 1.84
+points under the 54 % of the specification, because the coded branch cost of
+1.3 shrank the netlist inside the frozen outline of 1.0.1. The targets tables
+of releases 1.3 and 1.3.1 stand in the README of their commits, ed97727 and
+3f3e219.
 
 The specification's limits (`signoff/shp_1100.limits.toml` and
 `signoff/shp.limits.toml`, locked) are given in the following table with
-the figures of run r16 at each level. Where one figure is given it holds at
+the figures of run r18 at each level. Where one figure is given it holds at
 both.
 
-| Target | Limit, `shp_1100` / `shp` | Measured or constrained (r16) | Met |
+| Target | Limit, `shp_1100` / `shp` | Measured or constrained (r18) | Met |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, func | 909 ps / 1,000 ps | setup slack +7.3 ps / +98.3 ps | yes |
-| Hold at SS and FF, both modes | 0 ps | +9.1 ps (FF), +15.4 ps (SS) | yes |
+| Core clock, SS 0.63 V 100 C, func | 909 ps / 1,000 ps | setup slack +12.8 ps / +103.9 ps | yes |
+| Hold at SS and FF, both modes | 0 ps | +9.0 ps (FF), +23.0 ps (SS) | yes |
 | Fabric clock | 2,500 ps | constrained at 2,272.5 ps at `shp_1100` (2.5 core periods, the clock of its power workload) and 2,500 ps at `shp`; no path below the slack above | yes |
 | Crossings, both modes | 909 ps / 1,000 ps | constrained at 909 ps at both levels by `set_max_delay 909` (sign-off `sdc`, `exceptions`) | yes |
-| Core reset and scan ports | 500 ps | as constrained (sign-off `sdc`) | yes |
-| Shift mode, both clocks | 10 ns | setup +427.0 ps, hold +9.1 ps | yes |
+| Scan ports in `func` | 500 ps | as constrained (sign-off `sdc`) | yes |
+| Core reset in `func` | 50 % of the period | an asynchronous input with a synchronizer in each domain, bounded to 500 ps from the pin to each first stage, hold cut (sign-off `sdc`, `constrained`) | yes |
+| Shift mode, both clocks | 10 ns | setup +453.7 ps, hold +9.0 ps | yes |
 | Throughput | 15 bits per lane per cycle | 15.0 (120 at 8 lanes), bench workload | yes |
 | Lanes | 7 to 8 | 8 | yes |
 | Latency, write to shaped output | exactly 520 / at most 528, identical | 520 for every beat of every bench run | yes |
 | Power per SRAM in the power and IR checks | 4.4 mW / 4 mW | as assumed by the checks | yes |
-| Static IR drop | 2 % per rail | 0.93 % (6.50 mV) / 0.85 % (5.94 mV), `VDD` | yes |
-| SLVT share | at most 28 % | 1.18 % (`scripts/slvt_share.tcl`) | yes |
+| Static IR drop | 2 % per rail | 0.97 % (6.78 mV) / 0.88 % (6.18 mV), `VDD` | yes |
+| SLVT share | at most 28 % | 1.01 % (`scripts/slvt_share.tcl`) | yes |
 | Distribution fanout | 16 loads, clones named | all named, at most 16 (`scripts/fanout.tcl`) | yes |
 | Outline | die 27,440 to 27,450 um², rectangle 1.4:1 | 140.40 x 195.48 um (27,445 um²), core 138.24 x 193.32 um | yes |
-| Starting utilization | 54 % | 52.14 % for this netlist in the frozen outline (within 3 points) | yes |
-| Clock-pin slew (ASAP7, TT) | 60 ps | 54.0 ps | yes |
-| Port-register skew (ASAP7) | 45.45 ps / 50 ps | 28.7 ps (SS) | yes |
-| Placed cells | about 50,000 | 48,371 routed with 1,020 spares, 43,349 synthesized; the ceiling is 100,000 | yes |
+| Starting utilization | 54 % | 52.16 % for this netlist in the frozen outline (within 3 points) | yes |
+| Clock-pin slew (ASAP7, TT) | 60 ps | 43.0 ps | yes |
+| Port-register skew (ASAP7) | 45.45 ps / 50 ps | 24.0 ps (SS) | yes |
+| Placed cells | about 50,000 | 48,410 routed with 1,035 spares, 43,390 synthesized; the ceiling is 100,000 | yes |
 | DRC, LVS, routing | clean | 0 markers beyond stock rules, LVS pass, 0 router violations | yes |
-| Stage table | reported | `runs/r16/stage_table.rst` (909 ps) and `stage_table_1000.rst`; least register-to-register slack +49.0 ps at 909 ps | yes |
-| Coverage, mutants | (project) | 100 % lines, 99.0 % branches; 90 % of mutants, 100 % of control mutants, locked bench | yes |
-| Liberty at SS and FF, both modes | (project) never better than sign-off by over 1 ps | 4,852 port checks, each within 1.0 ps of flat timing or worse (models 1.3.1, `runs/r16/view_check.txt`) | yes |
+| Stage table | reported | `runs/r18/stage_table.rst` (909 ps) and `stage_table_1000.rst`; least register-to-register slack +98.9 ps at 909 ps | yes |
+| Coverage, mutants | (project) | 100 % lines, 99.0 % branches; 90 % of mutants and 95 % of control mutants by the locked bench alone, 93.3 % and 100 % with the extra bench | yes |
+| Liberty at SS and FF, both modes | (project) never better than sign-off by over 1 ps | 4,858 port checks, each within 1.0 ps of flat timing or worse (models 1.3.2, `runs/r18/view_check.txt`) | yes |
 
 ## What is closed and what is open
 
 Levels `shp_1100` and `shp` are released as 1.3 (commit ed97727, release run
-r15) and as 1.3.1 (commit 3f3e219, release run r17). The release run of
-1.3.1 gives SIGNOFF PASS at both levels with the lock check and the release
-bars, and every project script passes on its database, the view check, the
-spare report, the comparison of the abstract with 1.0.1 and the reset
-outcome test among them. Releases 1.2, 1.3 and 1.3.1 are rebuilt from their
-own commits. The commits after 3f3e219 change tests, scripts, run records
-and documents only, so the design commit stays f1e8f33 and every figure of
-this README is that of 3f3e219 (runs r16 and r17). Two tests came after the
-release run and were run on their own: `tests/both_resets`, an extra bench
-of the mutant check, and the four-state reset simulation with `fab_rst_n`
-released at the 16 ns of the power-up rule.
+r15) and as 1.3.1 (commit 3f3e219, release run r17), and 1.3.2 is made at
+the commit of run r18's record, whose release run has not been made yet. Run
+r18 gives SIGNOFF PASS at both levels, and every project script passes on its
+database, the view check with the models of design commit 1c4edef among them.
+The figures of this README are those of run r18 (views at design commit
+1c4edef, layout of c0bb3f9).
 
 Closed: specification and interface documents, reference model, RTL,
 self-checking bench, constraints by mode and grade, the flow to GDS with a
@@ -294,39 +329,41 @@ from clean checkouts, the area and power recovery of release 1.1
 margin of release 1.2 (`runs/r9_spares.rst`, `runs/r9_eco_trial.rst`,
 `runs/r11_release.rst`), the 1.1 GHz grade of release 1.3
 (`runs/r12_speed_grade.rst`), and the reset outcomes and stage table of
-release 1.3.1 (`runs/r16_reset_repair.rst`). The claim that no reader takes an
+release 1.3.1 (`runs/r16_reset_repair.rst`), and the AHB refusal under both
+resets of release 1.3.2 (`runs/r18_refusal.rst`). The claim that no reader takes an
 SRAM's read data after a cycle without a read, on which the SRAM clock gate
 of 1.1 rests, is asserted in every bench run, and a planted fault shows the
 assertion failing (`runs/sram_gate_assertion.rst`).
 
 Open and known weaknesses:
 
-- Setup at 909 ps is +7.3 ps, under the +20 ps goal of release 1.3 (+32.7 ps
+- Setup at 909 ps is +12.8 ps, under the +20 ps goal of release 1.3 (+32.7 ps
   there). The east inputs carry two hold delay cells each from the ECO
-  round's repair ahead of its route, and +37 ps of hold at FF where +9 ps is
-  needed; the swap after the route has taken them to SLVT. Not tried: sizing
-  that repair on routed parasitics, or a lead of the east branch at FF
-  larger than the 12 ps that r16 gives.
-- While `fab_rst_n` is low and the core logic is in reset, as at power-up,
-  the AHB slave clears its transfer state, so a transfer presented then
-  completes at once with no effect. From a random power-up state with
-  `hready` taken from `hreadyout`, the slave cannot tell a stalled transfer
-  from one that a master presented, so the clear cannot spare it. At
-  power-up `fab_rst_n` must stay low until at least 16 ns after `core_rst_n`
-  falls. The four-state reset simulation releases `fab_rst_n` exactly 16 ns
-  after the start and passes. With the power-up clear taken out of a copy of
-  the RTL it fails with `hreadyout` unknown from 16.6 ns on.
-- Mutant 30 of the 1.3.1 RTL (`u_core_reset_fab_sync.stage2_q` stuck at 1)
-  survives the locked bench, which alone counts at a release. The port-only
-  bench `tests/both_resets`, an extra bench of the mutant check, catches it
-  (`runs/mutant_assertions.rst`, section 8).
-- The AHB slave takes the core reset through a synchronizer of its own. For
-  up to three `fab_clk` cycles after the core logic enters or leaves reset
-  while `fab_rst_n` is low, a transfer can therefore wait before it completes
-  with no effect, or complete at once with no effect where it would
-  otherwise wait and land. *shp_top Interface*, section 8.2, states this
-  window, and `tests/both_resets` keeps its transfers out of it.
-- The trial metal-only ECO was not made on the 1.3 or the 1.3.1 layout. The
+  round's repair ahead of its route, and +24 to +30 ps of hold at FF where
+  +9 ps is needed. Not tried: sizing that repair on routed parasitics, or a
+  lead of the east branch at FF larger than the 7 ps that r18 gives.
+- A transfer whose data phase waits while the AHB slave sees both resets is
+  refused with ERROR, also one that a master presented in the cycles after
+  the core logic has left reset while the slave's copy of the core reset is
+  still asserted. From a random power-up state the slave cannot tell a
+  stalled transfer from one that a master presented, so it refuses both, and
+  `hresp` can be 1 in the two cycles after it first sees both resets. The
+  locked bench checks `hresp` in every cycle from the fourth `fab_clk` edge,
+  and the response of a random power-up stall ends exactly at that edge,
+  with no edge to spare. At power-up `fab_rst_n` must stay low until at
+  least 16 ns after `core_rst_n` falls.
+- `core_rst_n` has no port budget. It feeds a synchronizer in each domain and
+  is bounded to 500 ps from the pin to each first stage, which the sign-off
+  command accepts as an asynchronous input.
+- Mutants 30 (`u_core_reset_fab_sync.stage2_q` stuck at 1) and 107 (the
+  refusal raised in a completing cycle) survive the locked bench, which
+  alone counts at a release. The port-only bench `tests/both_resets`, an
+  extra bench of the mutant check, catches both
+  (`runs/mutant_assertions.rst`, section 9).
+- The synchronizers of the RTL simulations are ideal, so the refusal tests
+  show only the outcome with the slave's copy two `fab_clk` edges behind the
+  pin, and a copy that lags by three edges passes `tests/both_resets` too.
+- The trial metal-only ECO was not made on the 1.3, 1.3.1 or 1.3.2 layout. The
   trial change of 1.3 and its scripts stay in `tests/eco/` outside the build
   and CI and run at commit 90b8bb1; there, trial t6 on the 1.3 database
   stopped at 65 route violations (`runs/r9_eco_trial.rst`, section 7).
@@ -351,20 +388,19 @@ Open and known weaknesses:
   another timer may treat otherwise. The timing of `scan_en` in `shift` comes
   from the project's sessions with its case value taken off, since sign-off
   holds it. No chip floorplan or router has read the LEF.
-- Two mutants survive on the 1.3.1 RTL besides mutant 30, both argued
-  equivalent, and the mutation runs simulate without assertions
+- Two mutants survive on the 1.3.2 RTL besides mutants 30 and 107, both
+  argued equivalent, and the mutation runs simulate without assertions
   (`runs/mutant_assertions.rst`).
 - The SRAM clock gate rests on the assertion and the bench, not on a formal
   proof. The assertion runs in RTL simulation only.
 - The spare flops stand in no scan chain, so a flop that an ECO takes into use
   is not scanned. The spare reach is measured from cell centre to cell
-  centre; the worst, 18.39 um, leaves 1.61 um to the 20 um of the target.
+  centre; the worst, 18.58 um, leaves 1.42 um to the 20 um of the target.
 - The clock tree's free subtree and its gated subtrees scale differently
   between corners. Only the east port registers have branches built for it,
-  and the tree stage sets them on placement estimates, which put the routed
-  east registers about 8 ps further ahead at SS in r16.
+  and the tree stage sets them on placement estimates.
 - Not tried: power recovery by downsizing, smaller clock tree buffers (the
-  tree draws 6.2 mW), and gating the 718 fabric-domain registers that run on
+  tree draws 6.4 mW at 909 ps), and gating the 720 fabric-domain registers that run on
   `fab_clk` unconditionally.
 
 ## Using it
@@ -382,6 +418,7 @@ with a checkpoint database each, driven by `make` at a pinned 8 threads:
     make grade-test                      # resets and configuration at 909 ps and 1,000 ps against a 2.5 ns fabric
     make outcome-test                    # reset outcomes at the ports: AHB in reset, first copies, power-up
     make both-resets-test                # AHB transfers under a fabric reset and under both resets, ports only
+    make refusal-test                    # AHB writes that meet both resets: refused with ERROR or landed, never lost
     make ci                              # the test command: every landing's checks
 
 A metal-only ECO on a released layout is one `make meco` in a build folder of
@@ -412,8 +449,9 @@ Each stage depends on a hash of its scripts, settings and sources, so a stage
 is made again only when the content of its inputs changes. `make ci` runs the
 model tests, the lane unit test, the four-state reset simulation, the
 directed tests at the grade's clocks (`make grade-test`), of the reset
-outcomes (`make outcome-test`) and of AHB transfers under both resets
-(`make both-resets-test`),
+outcomes (`make outcome-test`), of AHB transfers under both resets
+(`make both-resets-test`) and of the writes that meet both resets
+(`make refusal-test`),
 `signoff run --only lock,design,bench,coverage,mutants` at level `shp_1100`
 and `--only lock,design,bench` at level `shp`, the flow through global
 placement, the floorplan check and `signoff run --early` at level
@@ -437,7 +475,7 @@ signs off the same database at both levels, `shp_1100` first.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level bench, its reference model and AHB master, the SRAM model (locked), pending list |
 | `model/` | Python reference model and its tests |
-| `tests/` | vector file and generator, lane unit test, reset, grade, reset outcome, both-resets and scan simulations, planted faults, the trial ECO of release 1.3 (`tests/eco/`, run at commit 90b8bb1) |
+| `tests/` | vector file and generator, lane unit test, reset, grade, reset outcome, both-resets, refusal and scan simulations, planted faults, the trial ECO of release 1.3 (`tests/eco/`, run at commit 90b8bb1) |
 | `constraints/` | `func.sdc`, `shift.sdc` |
 | `flow/` | one script per stage, `settings.tcl` by stage |
 | `scripts/` | the project's own measurements |
