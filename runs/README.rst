@@ -58,6 +58,7 @@ r17    11_eco      +7.3          0           +9.1       0         0          6,2
 r18a   8_grt       -62.9 [2]     -965.1      -31.5 [2]  0         not run    6,187 um2   ``r18_refusal.rst``
 r18b   8_grt       -60.9 [2]     -898.1      -31.5 [2]  0         not run    not kept    ``r18_refusal.rst``
 r18    11_eco      +12.8         0           +9.0       0         0          6,215 um2   ``r18_refusal.rst``
+r19    11_eco      +12.8         0           +9.0       0         0          6,215 um2   ``r18_refusal.rst``
 =====  ==========  ============  ==========  =========  ========  =========  ==========  ==========================
 
 [1] With ideal clocks, before the clock tree.
@@ -148,7 +149,10 @@ Runs r18a and r18b were the first two global routes of release 1.3.2 in a
 clean clone, each with a delay cell of the hold repair in front of the core
 reset tree, and run r18 is the layout of 1.3.2, built from global route on
 after the fix of that stage and signed off at both levels with ``--record``
-(``r18_refusal.rst`` and ``r18/``).
+(``r18_refusal.rst`` and ``r18/``). Run r19 is the release run of 1.3.2,
+one ``make signoff`` with the release bars in that clone at c13f11e. It
+found every stage up to date, gave SIGNOFF PASS at both levels and passed
+every project script (``r18_refusal.rst``, section 6, and ``r19/``).
 
 The timing models of release 1.0.1 were derived on the r4 database in the
 working build, which no flow stage rebuilt, and checked against it at every

@@ -145,7 +145,30 @@ compares every one of them with a new sign-off of the database.
 6. Release run r19
 ==================
 
-The release run of 1.3.2 has not been made yet.
+Release 1.3.2 is commit c13f11e, which adds the record, the views with the
+model fix and the documents. Run r19 was one ``make signoff
+SIGNOFF_FLAGS=--release`` in the clone of run r18 at c13f11e, beside the
+locked files, with ``HOME`` set to a folder of its own. Its ``make`` found
+every stage up to date by content, so it ran the sign-off command and the
+project's scripts on the database of run r18. It took 28 minutes (27:50 by
+``/usr/bin/time``), and its log ends with ``signoff: 0 failed`` and exit
+status 0. The sign-off command gave SIGNOFF PASS at both levels
+(``r19/signoff_summary.txt``):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      6 of 6 items passed, 1 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS shp_1100: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS shp: 31 passed; not applicable: frozen, antenna, levels
+
+The ``record`` check compared every figure of each level with
+``runs/signoff.csv``, and ``rebuilt`` the six committed views with those of
+the build. The mutant check counts the locked bench alone at a release, so
+mutants 30 and 107 stay survivors there (``mutant_assertions.rst``,
+section 9). No clean build of the 1.3.2 layout by one uninterrupted make was
+made.
 
 7. Figures
 ==========

@@ -27,12 +27,11 @@ signed it off. Release 1.0 was built at e35c275 and signed off at 709a4dd,
 one commit later, as `runs/r4_release.rst` records. Releases 1.0.1, 1.1,
 1.2, 1.3 and 1.3.1 were built and signed off by one command at their own
 commits.
-Release 1.3.2 is the commit that adds run r18's figures to
-`runs/signoff.csv`, whose flow, constraints and RTL are those of design
-commit 1c4edef (the layout of c0bb3f9) and whose views are built there. Run
-r18 built its layout in a clean clone by `make views` and signed it off at
-both levels with `--record` (`runs/r18_refusal.rst`). Its release run has
-not been made yet.
+Release 1.3.2 is commit c13f11e, whose flow, constraints and RTL are those
+of design commit 1c4edef (the layout of c0bb3f9) and whose views are built
+there. Run r18 built its layout in a clean clone by `make views` and signed
+it off at both levels with `--record`, and the release run r19 signed it off
+with the release bars (`runs/r18_refusal.rst`).
 
 | Release | Commit | Run | Change |
 |---|---|---|---|
@@ -42,7 +41,7 @@ not been made yet.
 | 1.2 | 21e3625 | r11 (`runs/r11_release.rst`) | 65 spare cell clusters (975 cells, 1.62 % of the cell area) placed by a flow step of their own, the metal-only ECO stage `make meco` and its trial, hold of at least +6 ps (+8.8 ps), an assertion behind the SRAM clock gate; same footprint, pins and function; new layout, abstract, timing models and spare list |
 | 1.3 | ed97727 | r15 (`runs/r15_release.rst`) | 1.1 GHz grade (level `shp_1100`, 909 ps) and the 1.0 GHz grade (level `shp`) from one layout: coded branch cost (43,129 synthesized cells), east port registers in a fence of their own on a clock branch of their own, hold swap after the ECO round's route, constraint views of both grades; same footprint, pins, function and latency; new layout, abstract, timing models and spare list |
 | 1.3.1 | 3f3e219 | r17 (`runs/r17_release.rst`), layout of r16 (`runs/r16_reset_repair.rst`) | reset outcomes at the ports repaired (AHB transfer in a fabric reset waits, first configuration and status copies taken after a reset of either domain, power-up clear from the fabric's copy of the core reset); stage table of every encode and search stage; every east group on a clock branch of one to four buffers; setup swap of hold cells after the ECO round's route; same footprint, pins and latency; new layout, abstract, timing models and spare list; scan chain 7 of 718 flops |
-| 1.3.2 | the commit of run r18's record | r18 (`runs/r18_refusal.rst`), release run not yet made | AHB transfer that waits while both resets hold refused with the two-cycle ERROR response, never OKAY without effect; the slave's copy of the core reset taken from the pin; `core_rst_n` an asynchronous input bounded to 500 ps; reset synchronizers kept apart from the slave's pin sample; scan load of each reset synchronizer split off before the hold repair of global route; same footprint, pins, latency and reset lengths; new layout, abstract, timing models and spare list; scan chain 7 of 720 flops |
+| 1.3.2 | c13f11e | r19 on the layout of r18 (`runs/r18_refusal.rst`) | AHB transfer that waits while both resets hold refused with the two-cycle ERROR response, never OKAY without effect; the slave's copy of the core reset taken from the pin; `core_rst_n` an asynchronous input bounded to 500 ps; reset synchronizers kept apart from the slave's pin sample; scan load of each reset synchronizer split off before the hold repair of global route; same footprint, pins, latency and reset lengths; new layout, abstract, timing models and spare list; scan chain 7 of 720 flops |
 
 An earlier release is rebuilt from its own commit. In a clean clone placed
 beside the locked files, `git checkout COMMIT` and one
@@ -52,7 +51,9 @@ committed files and sign them off. The release run of 1.0.1 rebuilt every checkp
 parasitics and views of run r7 (`runs/r8_release.rst`), that of 1.2
 every database of run r9 byte for byte, and its views (`runs/r11_release.rst`),
 that of 1.3 the layout and views of run r14 (`runs/r15_release.rst`), and
-that of 1.3.1 the layout and views of run r16 (`runs/r17_release.rst`).
+that of 1.3.1 the layout and views of run r16 (`runs/r17_release.rst`). The
+release run of 1.3.2, r19, signed off in the clone where run r18 had built
+its layout, and rebuilt no stage (`runs/r18_refusal.rst`, section 6).
 
 Release 1.2 is commit 21e3625, whose flow, constraints, RTL and views are
 those of e316643 (design commit 7161c83). Run r9 built its layout, run r9b
@@ -163,11 +164,11 @@ holds now:
 - AHB slave: a transfer presented while `fab_rst_n` is low waits in its data
   phase until the register file has left reset, and a data phase ends only at
   an edge at which the file is out of reset, also when the reset comes again
-  while it waits. At power-up the transfer flag and stall are cleared while
-  `fab_rst_n` is low and the core logic is in reset. The core reset reaches
-  the fabric for this through a two-flop synchronizer of its own, so scan
-  chain 7 has 718 flops, and `fab_rst_n` must stay low 16 ns after
-  `core_rst_n` falls at power-up.
+  while it waits. At power-up the transfer flag and stall were cleared while
+  `fab_rst_n` was low and the core logic in reset, which release 1.3.2
+  replaces by the refusal. The core reset reaches the fabric through a
+  two-flop synchronizer of its own, so scan chain 7 had 718 flops, and
+  `fab_rst_n` must stay low 16 ns after `core_rst_n` falls at power-up.
 - Configuration and status copies: each receiving side holds its
   acknowledge at 1 during its own reset, the fabric's from the first edge
   that samples its pin low, so the first copy after a reset of either
@@ -243,7 +244,8 @@ The targets of release 1.3.2 are given in the following table with the
 figures of release 1.3.1 beside them. The 1.3.2 figures come from run r18,
 whose database was signed off at both levels with `--record` at commit
 1379d5b (`runs/r18/signoff_summary.txt`); rows that name a script come from
-the project's own scripts on that database.
+the project's own scripts on that database. The release run r19 of c13f11e
+signed off the same database with the same figures (`runs/r19/`).
 
 | Figure | Release 1.3.1 (runs r16, r17) | Target of 1.3.2 | Release 1.3.2 (run r18) | Met |
 |---|---|---|---|---|
@@ -313,12 +315,16 @@ both.
 ## What is closed and what is open
 
 Levels `shp_1100` and `shp` are released as 1.3 (commit ed97727, release run
-r15) and as 1.3.1 (commit 3f3e219, release run r17), and 1.3.2 is made at
-the commit of run r18's record, whose release run has not been made yet. Run
-r18 gives SIGNOFF PASS at both levels, and every project script passes on its
-database, the view check with the models of design commit 1c4edef among them.
-The figures of this README are those of run r18 (views at design commit
-1c4edef, layout of c0bb3f9).
+r15), as 1.3.1 (commit 3f3e219, release run r17) and as 1.3.2 (commit
+c13f11e, release run r19). The release run of 1.3.2 gives SIGNOFF PASS at
+both levels with the lock check and the release bars, and every project
+script passes on its database, the view check, the spare report, the
+comparison of the abstract with 1.0.1 and the refusal test among them. Its
+`make` found every stage of the clone's build up to date, so it signed off
+the layout that run r18 built there by two runs of `make`, not a build by one
+uninterrupted make from an empty folder. The commits after c13f11e change
+run records and documents only, and every figure of this README is that of
+run r18 (views at design commit 1c4edef, layout of c0bb3f9).
 
 Closed: specification and interface documents, reference model, RTL,
 self-checking bench, constraints by mode and grade, the flow to GDS with a
@@ -352,6 +358,11 @@ Open and known weaknesses:
   and the response of a random power-up stall ends exactly at that edge,
   with no edge to spare. At power-up `fab_rst_n` must stay low until at
   least 16 ns after `core_rst_n` falls.
+- The layout of 1.3.2 has not been built by one uninterrupted make from an
+  empty build folder. Run r18 built it in a clean clone by two runs of
+  `make views`, the second after the global-route fix, and the release run
+  r19 found every stage up to date. A `make signoff SIGNOFF_FLAGS=--release`
+  of c13f11e from empty takes about two hours and was not made.
 - `core_rst_n` has no port budget. It feeds a synchronizer in each domain and
   is bounded to 500 ps from the pin to each first stage, which the sign-off
   command accepts as an asynchronous input.
