@@ -36,6 +36,10 @@ release 1.3, whose layout run r14 built and signed off at both grades
 clean checkout. Figures marked "run r16" belong to release 1.3.1, whose
 layout run r16 built and signed off at both grades (section 1.4), and which
 the release run r17 of commit 3f3e219 rebuilt from a clean checkout. Figures
+marked "run r18" belong to release 1.3.2, whose layout run r18 built by two
+runs of ``make views`` in a clean clone and signed off at both grades
+(section 1.4), and which the release run r19 of commit c13f11e signed off
+again in that clone, rebuilding no stage. Figures
 marked "run r4" or "models 1.0.1" belong to release 1.0.1, whose layout is
 that of run r4.
 
@@ -233,174 +237,6 @@ port-register skew, SS              28.7 ps                   24.0 ps           
 standard cells placed, no spares    47,351                    47,375                    47,375
 standard cell area with spares      6,199.7 um²               6,214.8 um²               6,214.8 um²
 scan chain 7                        718 flops                 720 flops                 720 flops
-==================================  ========================  ========================  ========================
-
-The changes that an integrator sees are the following.
-
-- Views. The timing models and the abstract are new, derived by the method
-  of 1.0.1 (section 8.3) from the run r7 database. They must be used as one
-  set with the GDS, netlist and SPEF of release 1.1. Models 1.0.1 do not
-  describe the new layout, because the clock tree paths, the pin
-  capacitances and the input slew limits have all changed (sections 4
-  and 8.2).
-- SRAM clocks. Each SRAM wrapper now clocks its macro through a clock gate
-  enabled by the macro's chip enable, with ``scan_en`` as the test enable.
-  No port, register or timing budget changes. A macro's read data holds
-  after a cycle in which it is not enabled, and no reader uses it there.
-- Scan. The flow stitches the chains again by clock leaf at the clock tree
-  stage, so the flops of each chain and their order, the first and the last
-  included, differ from 1.0.1. The eight chains keep their ports, clocks
-  and lengths (section 7). Test patterns must be generated from the netlist of 1.1.
-- Netlist. Synthesis maps only the branch-cost cone with a 700 ps delay
-  target, and the flow adds no gain buffers. Hold is repaired with the
-  ``HB1xp67`` and ``HB2xp67`` delay cells. The port-register skew is met at
-  the clock tree stage, so the ECO round adds no clock tap.
-- Power. The sign-off figure falls by 10.0 mW, given by group in the
-  following table (run r5 rebuilt the layout of run r4 byte for byte).
-
-==========================================  ==================  ==================
-Group, bench workload at TT                 Run r5              Run r7
-==========================================  ==================  ==================
-clock network                               6.130 mW            5.650 mW
-registers                                   8.174 mW            7.333 mW
-combinational                               17.371 mW           14.144 mW
-SRAMs, Liberty model                        17.586 mW           12.140 mW
-SRAMs, 4 mW each from the specification     24.000 mW           24.000 mW
-total                                       73.261 mW           63.267 mW
-==========================================  ==================  ==================
-
-The Liberty row of the SRAMs falls by 5.4 mW, which the clock gates save at
-the macros' clock pins in cycles without chip enable, and the rest comes from
-the smaller netlist. That part of the saving rests on the SRAM model, as do
-all SRAM timing and power (section 8.5).
-
-1.2 Changes in release 1.2
---------------------------
-
-Release 1.2 keeps the die, the outline, every pin and the function of
-release 1.1, and adds spare cells and a procedure for metal-only changes
-(section 9). Its layout is the database of run r9, which the release run
-r11 rebuilt byte for byte from a clean checkout of commit 21e3625 and signed
-off with the release bars. The main figures are given in the following
-table.
-
-==================================  ========================  ========================
-Figure                              Release 1.1 (run r7)      Release 1.2 (run r9)
-==================================  ========================  ========================
-outline, signal and supply pins     equal to 1.0.1            equal to 1.0.1
-setup slack, SS, ``func``           +28.8 ps                  +26.2 ps
-hold slack, FF and SS               +4.9, +6.0 ps             +8.8, +14.7 ps
-standard cells placed, no spares    53,259                    53,228
-spare cells                         none                      975 in 65 clusters
-spare cell area                     none                      109.9 um², 1.62 %
-standard cell area with spares      6,786.3 um²               6,895.8 um²
-power, bench workload, TT           63.3 mW                   63.5 mW
-==================================  ========================  ========================
-
-The changes that an integrator sees are the following.
-
-- Views. The abstract and the timing models are rebuilt from the run r9
-  database by the method of 1.0.1, and must be used as one set with its GDS,
-  netlist and SPEF. The abstract's outline and pins equal those of 1.0.1.
-  ``views/shp_top_spares.txt`` is new and lists the spares (section 9.1).
-- Spares. 975 spare cells sit among the standard cells. Their gates and ties
-  have open outputs. Each spare flop is clocked from a leaf of the tree but
-  is in no scan chain, so the eight chains keep their ports, clocks and
-  lengths (section 7). The tree stage stitches them again by clock leaf, so
-  test patterns must be generated from the netlist of 1.2.
-- Hold. The ECO round repairs hold with 12 ps of margin in place of 8 ps and
-  then routes the whole block again. Hold at FF grows from +4.9 ps to
-  +8.8 ps.
-- Netlist. The RTL is that of 1.1 with a simulation-only assertion added, and
-  the synthesized netlist is equal byte for byte.
-
-1.3 Speed grade at 1.1 GHz
---------------------------
-
-Release 1.3 adds a 1.1 GHz grade of the same part. One layout, the database
-of run r14, serves both grades: it is signed off with ``core_clk`` at 909 ps
-at level ``shp_1100`` and at 1,000 ps at level ``shp``. Both grades keep the
-function, the pins, the outline, the fabric clock of 400 MHz and every port
-budget in ns of release 1.0.1, so a chip that integrated 1.0.1 takes either
-grade with no floorplan change. The main figures are given in the following
-table (run r14, sign-off command at each level).
-
-==================================  ========================  ========================  ========================
-Figure                              Release 1.2 (run r9)      1.3 at 1,000 ps           1.3 at 909 ps
-==================================  ========================  ========================  ========================
-sign-off level                      ``shp``                   ``shp``                   ``shp_1100``
-outline, signal and supply pins     equal to 1.0.1            equal to 1.0.1            equal to 1.0.1
-latency, write to shaped output     520 cycles, 520 ns        520 cycles, 520 ns        520 cycles, 472.7 ns
-setup slack, SS, ``func``           +26.2 ps                  +123.7 ps                 +32.7 ps
-hold slack, FF and SS               +8.8, +14.7 ps            +8.7, +17.5 ps            +8.7, +17.5 ps
-fabric clock of the power workload  2.5 ns                    2.5 ns                    2.2725 ns
-power, bench workload, TT           63.5 mW                   60.4 mW                   66.3 mW
-static drop, ``VDD``                0.86 %                    0.89 %                    0.98 %
-power assumed for each SRAM         4 mW                      4 mW                      4.4 mW
-standard cells placed, no spares    53,228                    47,053                    47,053
-standard cell area with spares      6,895.8 um²               6,182.9 um²               6,182.9 um²
-==================================  ========================  ========================  ========================
-
-The power at 909 ps is that of the testbench's workload, which ties the
-fabric clock to 2.5 core periods and so runs it at 2.2725 ns; a chip that
-runs the fabric at 2.5 ns draws a little less in the fabric domain. The
-figure at 1,000 ps is lower than release 1.2's because the netlist is
-smaller.
-
-Which views and constraints a chip uses:
-
-- Both grades use the same GDS, LEF, netlist, SPEF and the four timing
-  models of section 8.2. The models carry no clock period, so the chip's own
-  clocks decide the grade.
-- A chip that runs ``core_clk`` at 909 ps uses the constraint views
-  ``shp_top_func_ss.sdc`` and ``shp_top_func_ff.sdc``; one at 1,000 ps uses
-  ``shp_top_func_1000_ss.sdc`` and ``shp_top_func_1000_ff.sdc``. Both write
-  the fabric at 2,500 ps. ``shp_top_shift_*.sdc`` serve both.
-- The source constraints are the same files for both grades.
-  ``constraints/func.sdc`` takes the core period from the environment
-  variable ``CORE_PERIOD_PS`` (909 or 1000) and the fabric period from
-  ``FAB_PERIOD_PS`` (2,500 ps unless set). Level ``shp_1100`` signs the
-  fabric off at 2,272.5 ps, 2.5 core periods, because its testbench and
-  power workload run it there, so a chip that runs the fabric at 2.5 ns has
-  margin on it.
-- At 909 ps the crossings between the two clocks are bounded by 909 ps in
-  both modes, and the core reset and the scan ports keep 500 ps. The minimum
-  core reset is 17 ``core_clk`` cycles (15.5 ns) at 909 ps, and 16 ns meets
-  both grades (*shp_top Specification*, section 8.2).
-
-The changes inside the block that an integrator sees are the following.
-
-- The east port registers sit in a fence 3.24 um wide along the east edge,
-  each in the row of its pin, on the ungated clock and on a clock branch of
-  their own that leads the mean register by about 35 ps at SS and 20 ps at
-  FF. The port budgets still count from the mean arrival (section 5.1).
-- The port-register skew is 43.9 ps at SS, within the 45.45 ps of the
-  grade; the furthest register is an ``shp_data`` output register.
-- The netlist is new: the branch cost is registered in coded form, so the
-  scan chains hold other flops than in 1.2 and test patterns must be
-  generated from the netlist of 1.3.
-
-1.4 Changes in releases 1.3.1 and 1.3.2
----------------------------------------
-
-Release 1.3.1 repairs the outcomes of the resets at the ports in a new
-layout, and release 1.3.2 repairs the AHB slave's answer to a transfer that
-meets both resets, again in a new layout. The die, the outline, every pin, both speed grades, the latency and
-the function in normal operation are those of release 1.3. The main figures
-are given in the following table (run r16, sign-off command at each level).
-
-==================================  ========================  ========================  ========================
-Figure                              Release 1.3 (run r14)     1.3.1 at 1,000 ps         1.3.1 at 909 ps
-==================================  ========================  ========================  ========================
-sign-off level                      both                      ``shp``                   ``shp_1100``
-setup slack, SS, ``func``           +32.7 ps at 909 ps        +98.3 ps                  +7.3 ps
-hold slack, FF and SS               +8.7, +17.5 ps            +9.1, +15.4 ps            +9.1, +15.4 ps
-power, bench workload, TT           66.3 mW at 909 ps         60.3 mW                   66.2 mW
-static drop, ``VDD``                0.98 % at 909 ps          0.85 %                    0.93 %
-port-register skew, SS              43.9 ps                   28.7 ps                   28.7 ps
-standard cells placed, no spares    47,053                    47,351                    47,351
-standard cell area with spares      6,182.9 um²               6,199.7 um²               6,199.7 um²
-scan chain 7                        716 flops                 718 flops                 718 flops
 ==================================  ========================  ========================  ========================
 
 The changes that an integrator sees are the following.

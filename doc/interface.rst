@@ -335,7 +335,7 @@ fabric reset, AHB        the master keeps the bus idle while ``fab_rst_n`` is lo
 fabric reset, first AHB  a transfer whose address phase is sampled at the first or second ``fab_clk`` edge after ``fab_rst_n`` rises is captured. Its data phase has two or one wait states, one more if the synchronizer resolves late, until the register file has left reset, and then completes, so no write is lost. One sampled at the third edge has none
 fabric reset, core       the core's shadow ``ENABLE`` clears, so the core accepts the rest of the group being filled and then holds ``wr_ready`` at 0. No beat 0 is accepted later than three ``core_clk`` cycles after the fabric logic has entered reset. Groups in flight complete with the table and lane enables that they took. The counters are not cleared
 after a fabric reset     ``ENABLE`` is 0 until it is written again. A group that takes its configuration after the shadow has been reloaded uses the reset values (tables 0, every lane enabled)
-both resets together     every outcome above applies. No configuration copy taken before the core reset ends is loaded after it, so from three ``core_clk`` cycles after the fabric logic has entered reset, as in the row "fabric reset, core", no beat 0 is accepted until ``ENABLE`` is written, whenever the core reset ends. The AHB slave sees both resets while ``fab_rst_n`` was low at its last ``fab_clk`` edge and its own copy of ``core_rst_n`` is asserted. That copy follows the pin at the second ``fab_clk`` edge after it changes, or the third if its synchronizer resolves late. A transfer whose data phase waits while the slave sees both resets is refused with the ERROR response of section 6 and has no effect, also one sampled in the cycles after the core logic has left reset in which the copy is still asserted. A transfer that waits while the slave does not see both resets waits and lands as in the row "fabric reset, AHB", so no data phase ends with OKAY without taking effect. From a random power-up state ``hresp`` can be 1 in the two cycles after the slave first sees both resets, with no transfer on the bus
+both resets together     every outcome above applies, but an AHB transfer is answered as follows. No configuration copy taken before the core reset ends is loaded after it, so from three ``core_clk`` cycles after the fabric logic has entered reset, as in the row "fabric reset, core", no beat 0 is accepted until ``ENABLE`` is written, whenever the core reset ends. The AHB slave sees both resets while ``fab_rst_n`` was low at its last ``fab_clk`` edge and its own copy of ``core_rst_n`` is asserted. That copy follows the pin at the second ``fab_clk`` edge after it changes, or the third if its synchronizer resolves late. A transfer whose data phase waits while the slave sees both resets is refused with the ERROR response of section 6 and has no effect, also one sampled in the cycles after the core logic has left reset in which the copy is still asserted. A transfer that waits while the slave does not see both resets waits and lands as in the row "fabric reset, AHB", so no data phase ends with OKAY without taking effect. From a random power-up state ``hresp`` can be 1 in the two cycles after the slave first sees both resets, with no transfer on the bus
 =======================  ========================================================================================================
 
 9. Requests that meet

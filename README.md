@@ -29,7 +29,7 @@ one commit later, as `runs/r4_release.rst` records. Releases 1.0.1, 1.1,
 commits.
 Release 1.3.2 is commit c13f11e, whose flow, constraints and RTL are those
 of design commit 1c4edef (the layout of c0bb3f9) and whose views are built
-there. Run r18 built its layout in a clean clone by `make views` and signed
+there. Run r18 built its layout in a clean clone by two runs of `make views` and signed
 it off at both levels with `--record`, and the release run r19 signed it off
 with the release bars (`runs/r18_refusal.rst`).
 
@@ -293,7 +293,7 @@ both.
 | Fabric clock | 2,500 ps | constrained at 2,272.5 ps at `shp_1100` (2.5 core periods, the clock of its power workload) and 2,500 ps at `shp`; no path below the slack above | yes |
 | Crossings, both modes | 909 ps / 1,000 ps | constrained at 909 ps at both levels by `set_max_delay 909` (sign-off `sdc`, `exceptions`) | yes |
 | Scan ports in `func` | 500 ps | as constrained (sign-off `sdc`) | yes |
-| Core reset in `func` | 50 % of the period | an asynchronous input with a synchronizer in each domain, bounded to 500 ps from the pin to each first stage, hold cut (sign-off `sdc`, `constrained`) | yes |
+| Core reset in `func` | 500 ps | an asynchronous input with a synchronizer in each domain, bounded to 500 ps from the pin to each first stage, hold cut (sign-off `sdc`, `constrained`) | yes |
 | Shift mode, both clocks | 10 ns | setup +453.7 ps, hold +9.0 ps | yes |
 | Throughput | 15 bits per lane per cycle | 15.0 (120 at 8 lanes), bench workload | yes |
 | Lanes | 7 to 8 | 8 | yes |
@@ -330,7 +330,8 @@ Closed: specification and interface documents, reference model, RTL,
 self-checking bench, constraints by mode and grade, the flow to GDS with a
 scripted ECO round, hand-off views and integration notes, timing models of
 both modes that reproduce sign-off at every port, uninterrupted release runs
-from clean checkouts, the area and power recovery of release 1.1
+from clean checkouts of releases 1.0.1, 1.1, 1.2, 1.3 and 1.3.1 (1.3.2 has
+had none, as the open items say), the area and power recovery of release 1.1
 (`runs/r6_recovery.rst`), the spare cells, metal-only ECO procedure and hold
 margin of release 1.2 (`runs/r9_spares.rst`, `runs/r9_eco_trial.rst`,
 `runs/r11_release.rst`), the 1.1 GHz grade of release 1.3
